@@ -24,32 +24,32 @@ section says otherwise.
 The ports are listed in the following table. Bit field ``[16*p +: 16]`` of a
 per-phase bus belongs to phase ``p``, and phase 0 lies at the west edge.
 
-================  ====  =========  =========  ================================================
-Port              Dir   Width      Clock      Function
-================  ====  =========  =========  ================================================
-``clk``           in    1                     core clock, 1.10592 GHz (904.22 ps)
-``rst_n``         in    1          async      core reset, active low
-``adc_count``     in    8 x 14     clk        wrapping ring-oscillator count of each phase
-``adc_dither``    out   8          clk        dither bit of each phase, 1 = +1, 0 = -1
-``dout_data``     out   8 x 16     clk        linearized sample of each phase, two's complement
-``dout_valid``    out   1          clk        ``dout_data`` holds eight valid samples
-``tx_in``         in    256        clk        transmit bus from the up-converter
-``tx_out``        out   256        clk        transmit bus to the DAC interface
-``cfg_clk``       in    1                     configuration clock, 400 MHz, asynchronous
-``cfg_rst_n``     in    1          async      configuration reset, active low
-``s_axis_tdata``  in    32         cfg_clk    request stream data
-``s_axis_tvalid`` in    1          cfg_clk    request stream valid
-``s_axis_tlast``  in    1          cfg_clk    last word of a request packet
-``s_axis_tready`` out   1          cfg_clk    request stream ready
-``m_axis_tdata``  out   32         cfg_clk    response stream data
-``m_axis_tvalid`` out   1          cfg_clk    response stream valid
-``m_axis_tlast``  out   1          cfg_clk    last word of a response packet
-``m_axis_tready`` in    1          cfg_clk    response stream ready
-``scan_en``       in    1          static     scan shift enable, 0 in functional use
-``scan_mode``     in    1          static     test mode, 0 in functional use
-``scan_in``       in    16         test       scan chain inputs
-``scan_out``      out   16         test       scan chain outputs
-================  ====  =========  =========  ================================================
+==================  ====  =========  =========  ================================================
+Port                Dir   Width      Clock      Function
+==================  ====  =========  =========  ================================================
+``clk``             in    1                     core clock, 1.10592 GHz (904.22 ps)
+``rst_n``           in    1          async      core reset, active low
+``adc_count``       in    8 x 14     clk        wrapping ring-oscillator count of each phase
+``adc_dither``      out   8          clk        dither bit of each phase, 1 = +1, 0 = -1
+``dout_data``       out   8 x 16     clk        linearized sample of each phase, two's complement
+``dout_valid``      out   1          clk        ``dout_data`` holds eight valid samples
+``tx_in``           in    256        clk        transmit bus from the up-converter
+``tx_out``          out   256        clk        transmit bus to the DAC interface
+``cfg_clk``         in    1                     configuration clock, 400 MHz, asynchronous
+``cfg_rst_n``       in    1          async      configuration reset, active low
+``s_axis_tdata``    in    32         cfg_clk    request stream data
+``s_axis_tvalid``   in    1          cfg_clk    request stream valid
+``s_axis_tlast``    in    1          cfg_clk    last word of a request packet
+``s_axis_tready``   out   1          cfg_clk    request stream ready
+``m_axis_tdata``    out   32         cfg_clk    response stream data
+``m_axis_tvalid``   out   1          cfg_clk    response stream valid
+``m_axis_tlast``    out   1          cfg_clk    last word of a response packet
+``m_axis_tready``   in    1          cfg_clk    response stream ready
+``scan_en``         in    1          static     scan shift enable, 0 in functional use
+``scan_mode``       in    1          static     test mode, 0 in functional use
+``scan_in``         in    16         test       scan chain inputs
+``scan_out``        out   16         test       scan chain outputs
+==================  ====  =========  =========  ================================================
 
 ``adc_count[14*p +: 14]`` and ``adc_dither[p]`` belong to phase ``p``.
 ``dout_data[16*p +: 16]`` is the sample of phase ``p``. In functional use
@@ -97,7 +97,8 @@ cycle 5. An invalid sample neither adapts nor writes the table, and
 
 Each phase has a 31-bit Fibonacci LFSR ``s`` with polynomial x^31 + x^28 + 1.
 Its next state is ``{s[29:0], s[30] ^ s[27]}``, and it advances every cycle
-outside reset. The dither output is registered, so
+outside reset, so ``s(0)`` is the reset seed and ``s(1)`` its successor.
+The dither output is registered, so
 ``adc_dither[p]`` in cycle ``c + 1`` equals ``s[30]`` in cycle ``c``, in
 every cycle, reset included. While the core is in reset the LFSR is loaded
 with the phase's reset seed, ``0x1ACE0001 + p``. A write of SEED loads the
@@ -186,20 +187,22 @@ Each phase has the registers in the following table. A register packet names
 the phase in its header and the register by its address. A write outside the
 range in the table is refused with status RANGE and changes nothing.
 
-=======  ==========  =====  ================  ===========================  ========
-Address  Name        Bits   Range             Function                     Read in
-=======  ==========  =====  ================  ===========================  ========
-0x00     CONTROL     [0]    0 to 1            freeze, 1 = frozen           ``t``
-0x01     DELAY       [4:0]  8 to 31           dither delay ``D``           ``t``
-0x02     AMPLITUDE   [14:0] 0 to 32767        dither amplitude ``A``       ``t + 2``
-0x03     STEP        [3:0]  0 to 15           step shift ``k``             ``t + 7``
-0x04     SEED        [30:0] 1 to 2**31 - 1    LFSR seed and state          (2.4)
-=======  ==========  =====  ================  ===========================  ========
+=======  ==========  ======  ================  ===========================  ========
+Address  Name        Bits    Range             Function                     Read in
+=======  ==========  ======  ================  ===========================  ========
+0x00     CONTROL     [0]     0 to 1            freeze, 1 = frozen           ``t``
+0x01     DELAY       [4:0]   8 to 31           dither delay ``D``           ``t``
+0x02     AMPLITUDE   [14:0]  0 to 32767        dither amplitude ``A``       ``t + 2``
+0x03     STEP        [3:0]   0 to 15           step shift ``k``             ``t + 7``
+0x04     SEED        [30:0]  1 to 2**31 - 1    LFSR seed and state          (2.4)
+=======  ==========  ======  ================  ===========================  ========
 
 The last column gives the cycle, relative to the sample's cycle ``t``, whose
 register value the sample uses. The data word of a write is an unsigned
 32-bit value that must lie in the range. A read returns the value
-zero-extended. Every other address is refused with status RANGE.
+zero-extended. A read of SEED returns the value last written, or the reset
+seed, and not the running LFSR state. Every other address is refused with
+status RANGE.
 
 A core reset sets every phase to CONTROL = 1, DELAY = 8, AMPLITUDE = 0,
 STEP = 8 and SEED = ``0x1ACE0001 + p``.
@@ -286,7 +289,10 @@ Code  Name          Cause                                                  Effec
 
 The checks are made in the order of the table: a packet with an unknown
 command is only checked for its end, and a register packet of the wrong
-length is refused with LENGTH whatever its address or value. A packet that
+length is refused with LENGTH whatever its address or value. A preload is
+judged on its header first: a count of 0 or above 64 gives RANGE and a phase
+that is not frozen gives NOT_FROZEN, whatever the packet's length, and both
+write nothing. Only an accepted preload can end with LENGTH. A packet that
 ends with an error is always consumed up to its ``tlast``, and the next word
 is taken as a header.
 
@@ -320,7 +326,8 @@ preload (OK or LENGTH)   cycle in which the last word written is in the write re
 =======================  ==================================================
 
 Every preload word is in the write register in a cycle that is later than
-the previous word's and no later than the stamp. A valid sample of its phase
+the previous word's and no later than the stamp. The cycles in between are
+free. A valid sample of its phase
 whose cycle ``t + 2`` falls inside the preload, from the cycle after the
 request's header was accepted up to the stamp, and whose segment is one of
 the preloaded segments, may read either the old or the new word: the order
@@ -348,9 +355,12 @@ cycle 0 of section 2.1. A core reset:
   through the reset
 * ends the command that the configuration side has outstanding with status
   CORE_RESET. Such a command is never executed after the reset, although it
-  may have been executed before it. A preload in progress is consumed to its
-  ``tlast`` after the reset, without further writes, and its data word gives
-  the number of segment words written
+  may have been executed before it. A command whose result had already
+  crossed back when the configuration side saw the reset gets its normal
+  response instead, so either answer is correct for a command in flight at a
+  core reset. A preload in progress is consumed to its ``tlast`` after the
+  reset, without further writes, and its data word gives the number of
+  segment words written
 
 ``s_axis_tready`` is low while the core is in reset. ``m_axis`` is not
 affected, so a response that was being sent completes.
