@@ -17,8 +17,8 @@ from embarras_lin_model import Word
 # Golden case settings
 # -----------------------------------------------------------------------------
 
-CYCLES     = 9000
-CHECK_FROM = 6500
+CYCLES     = 15000
+CHECK_FROM = 12500
 SETTLE     = 16
 
 DELAYS     = [8, 31, 19, 12, 27, 9, 23, 16]
