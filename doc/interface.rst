@@ -289,10 +289,13 @@ Code  Name          Cause                                                  Effec
 
 The checks are made in the order of the table: a packet with an unknown
 command is only checked for its end, and a register packet of the wrong
-length is refused with LENGTH whatever its address or value. A preload is
-judged on its header first: a count of 0 or above 64 gives RANGE and a phase
-that is not frozen gives NOT_FROZEN, whatever the packet's length, and both
-write nothing. Only an accepted preload can end with LENGTH. A packet that
+length is refused with LENGTH whatever its address or value. The length of
+a preload is checked against 1 + 2 x count with the count as received, so a
+preload header with count 0 and ``tlast`` is refused with RANGE, and a
+preload that is refused for its count or its freeze state but ends at the
+wrong word is refused with LENGTH, with 0 in its data word. A command cut by
+a core reset whose packet also ends at the wrong word is answered LENGTH.
+A packet that
 ends with an error is always consumed up to its ``tlast``, and the next word
 is taken as a header.
 
@@ -307,7 +310,8 @@ block stops at the last complete segment word, discards an odd low half and
 answers LENGTH with the number written. When ``tlast`` comes late, every
 announced word has been written, the extra words are discarded, and the
 answer is LENGTH with the full count. A preload packet whose header carries
-``tlast`` writes nothing and is answered LENGTH with 0. The host resends a
+``tlast`` and a count of 1 to 64 writes nothing and is answered LENGTH
+with 0. The host resends a
 preload that ended with an error.
 
 4.5 Stamps
@@ -368,8 +372,10 @@ affected, so a response that was being sent completes.
 5.2 Configuration reset
 -----------------------
 
-``cfg_rst_n`` going low puts the configuration side in reset at once. The
-side leaves reset 16 ``cfg_clk`` cycles after ``cfg_rst_n`` rises, so that a
+``cfg_rst_n`` going low drops ``s_axis_tready`` and ``m_axis_tvalid`` at
+once, and the configuration registers are reset from the next rising edge of
+``cfg_clk``. The side leaves reset at the 17th rising edge of ``cfg_clk`` at
+which ``cfg_rst_n`` is high (the first such edge counts as 1), so that a
 command that the core had taken before the reset has finished and its
 handshake has returned to rest. A configuration reset:
 
