@@ -1,0 +1,117 @@
+# ===========================================================================
+# embarras_lin.toml : sign-off configuration of the flat block
+# ===========================================================================
+
+include  = "signoff/embarras_lin.limits.toml"
+design   = "design.json"
+patience = 2                    # 50,000 cells flat, with eight macros
+
+[files]
+synth = "build/flow/results/asap7/embarras_lin/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/embarras_lin/base/6_final.odb"
+gds   = "build/flow/results/asap7/embarras_lin/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Table macro
+# ---------------------------------------------------------------------------
+
+# The platform's Verilog for it has other ports and ORs its writes, so the
+# project's own 1R1W model stands in. LEF and Liberty are the platform's.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Unbudgeted inputs
+# ---------------------------------------------------------------------------
+
+# Clocks, asynchronous resets and scan pins have no port budget in the
+# functional mode, but they are driven and loaded like every other pin.
+[[timing.port]]
+name   = "*clk"
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*rst_n"
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "scan_*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each raw reset pin reaches only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset pins bypass their synchronizers and are driven by the tester"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cfg_handshake.request*", "u_core_handshake.acknowledge*"]
+gated_by = ["u_core_reset_stretch.rst*", "u_cfg_reset_stretch.rst*"]
+reason   = "four-phase request and acknowledge of the command crossing, whose stages clear with their own domain's stretched reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_stretch.rst*"]
+reason = "the stretched core reset, which holds s_axis_tready low on the configuration side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_handshake.command_*"]
+reason = "held command word, sampled by the core only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_control.result_*"]
+reason = "held result word, sampled by the configuration side only after its synchronized acknowledge rises"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched during implementation"
+
+# The chain that holds the configuration flip-flops enters the core domain
+# through one lock-up latch.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latch where a scan chain changes clock domain"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
