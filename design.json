@@ -68,7 +68,11 @@
       "+test=errors",
       "+test=freeze_preload",
       "+test=core_reset",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=hazards +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=cfg_reset +seed=4",
+      "+test=freeze_preload +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -344,7 +344,9 @@ is free. Every other sample reads exactly as section 2.7 says.
 --------------
 
 ``rst_n`` going low puts the core in reset from the cycle that begins with
-the next rising edge of ``clk`` (cycle ``R``). The core is held in reset for
+the next rising edge of ``clk`` (cycle ``R``). Cycle ``R`` still runs
+normally, and the registers hold their reset values from cycle ``R + 1``.
+``s_axis_tready`` falls as soon as ``rst_n`` falls. The core is held in reset for
 at least 16 cycles, so that a pulse of any length is seen, and leaves it at
 cycle 0 of section 2.1. A core reset:
 
