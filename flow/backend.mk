@@ -1,0 +1,48 @@
+# ============================================================================
+# backend.mk : clock tree, routing and final stage settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Repair sees SS for setup and both corners for hold. The table macro has
+# only its typical Liberty, so the same view is loaded at both corners.
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE        = 20
+export CTS_CLUSTER_DIAMETER    = 40
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
+
+# The stock repair after the tree would run on the placement SDC, whose port
+# budgets count from the ideal clock. cts_post.tcl reads the SDC again once
+# the tree is built and repairs after that.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export FUNC_SDC_FILE           = $(REPO_DIR)/constraints/func.sdc
+
+# Margins in ps. Hold keeps a little over the extraction spread seen between
+# global route and sign-off.
+export HOLD_SLACK_MARGIN       = 5
+export SETUP_SLACK_MARGIN      = 0
+
+# Table clock pins ahead of the lane registers
+export TABLE_CLOCK_LEAD_PS     = 50
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# ASAP7 has no antenna rules.
+export SKIP_ANTENNA_REPAIR     = 1
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Stop a run that does not converge. Clean runs finish well inside this.
+export DETAILED_ROUTE_END_ITERATION = 40
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,0 +1,42 @@
+# ============================================================================
+# backend_targets.mk : clock tree to GDS, clock report, sign-off
+# ============================================================================
+
+.PHONY: cts route final clock-report scan-shift signoff signoff-run signoff-checks
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+CLOCK_REPORT_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl
+
+clock-report:
+	CLOCK_REPORT_CORNER=slow $(CLOCK_REPORT_RUN) RUN_LOG_NAME_STEM=clock_report_slow
+	CLOCK_REPORT_CORNER=fast $(CLOCK_REPORT_RUN) RUN_LOG_NAME_STEM=clock_report_fast
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) tests/scan/run.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Builds whatever is missing up to the GDS, then runs every check even when
+# an earlier one fails. The target fails if any of them did.
+signoff: final
+	$(MAKE) --no-print-directory -k signoff-checks
+
+signoff-checks: signoff-run scan-shift clock-report check-floorplan
+
+signoff-run:
+	signoff run signoff/embarras_lin.toml -j $(NUM_CORES) --record

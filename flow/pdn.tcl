@@ -1,0 +1,50 @@
+# ============================================================================
+# pdn.tcl : power grid, rails to the M8/M9 mesh
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# VDD and VSS straps of one layer sit half a pitch apart. The block pins are
+# the M9 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8  -pitch 10.8 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 9.2  -pitch 21.6 -offset 4.32
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# M6 and M8 run parallel and M7 carries no straps, so the mesh reaches down
+# to the M5 straps through stacked vias. The default via arrays break V6
+# spacing, and the M8-M9 cut pitch is used through the whole stack.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Table macros
+# ----------------------------------------------------------------------------
+# Dense M5 straps over each table reach its M4 rails, whatever the core straps
+# do at that x. They rise straight to the M8 straps above the table, because
+# a feed through the core M6 straps alone dropped about 190 mV at 3 mW a table.
+define_pdn_grid -name table -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
+add_pdn_connect -grid table -layers {M5 M8} -cut_pitch 0.114

@@ -1,0 +1,47 @@
+.. ===========================================================================
+.. README.rst : implementation runs of embarras_lin
+.. ===========================================================================
+
+=================
+Embarras-LIN runs
+=================
+
+Every run carried the full design through the repository's Makefile on
+ASAP7, with NUM_CORES = 8 and the outline fixed in run 01. Timing is setup
+and hold at SS (0.63 V, 100 C) from placement parasitics with ideal clocks,
+under constraints/func.sdc (5 % OCV, 10 % on the tables, 27 ps of setup and
+8 ps of hold uncertainty). No run has reached the clock tree or routing, so
+the overflow and DRC columns are empty.
+
+1. Runs
+=======
+
+The runs are listed in the following table. Area is the flow's design area
+(cells and tables), and a run that went on to detailed placement has a
+second row.
+
+===  ====================  ==================  =======  ========  =======  ========  ===  ========
+Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overflow  DRC  Area um2
+===  ====================  ==================  =======  ========  =======  ========  ===  ========
+01   01_first_synthesis    synthesis           --       --        --       --        --   7,942
+02   02_slvt_by_abc        global placement    -21.3    -117.1    +12.2    --        --   8,558
+03   03_no_slvt            global placement    -53.2    -681.2    +18.8    --        --   8,586
+04   04_loop_slvt          global placement    -43.5    -284.0    +18.8    --        --   8,586
+04   04_loop_slvt          detailed placement  +34.7    0         +18.7    --        --   8,589
+05   05_table_feed         global placement    -21.2    -216.3    +18.7    --        --   8,585
+05   05_table_feed         detailed placement  -0.6     -1.8      +18.7    --        --   8,589
+===  ====================  ==================  =======  ========  =======  ========  ===  ========
+
+The target for global placement is a setup WNS at SS of -45 ps or better.
+Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed
+placement is shown in 05_table_feed.png (tables dark, halos orange, M8 and M9
+straps as outlines, M5 pins blue and M7 pins red).
+
+2. Reproducing a run
+====================
+
+``make flow-ci`` runs synthesis to global placement and then
+scripts/check_placed.tcl and scripts/check_floorplan.tcl, and ``make place``
+continues to detailed placement. Results, logs and reports land under
+build/flow/, and ``make layout-png`` draws the picture. Run 03 used
+``FLOW_VARIANT=no_slvt`` with the SLVT cells added to the dont-use list.

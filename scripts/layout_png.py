@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+# ============================================================================
+# layout_png.py : small placement picture from an OpenROAD database
+# ============================================================================
+
+import os
+import subprocess
+import sys
+import tempfile
+
+import klayout.db as db
+import klayout.lay as lay
+
+odb_file, png_file = sys.argv[1], sys.argv[2]
+
+# ----------------------------------------------------------------------------
+# Boxes from the database
+# ----------------------------------------------------------------------------
+# Each line is: kind x0 y0 x1 y1, in database units.
+DUMP = r"""
+read_db {odb}
+set block [ord::get_db_block]
+set out [open {boxes} w]
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set kind [expr {[$blockage getMaxDensity] > 0 ? "strip" : "halo"}]
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M5 M7}} {
+        puts $out "$layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+        puts $out "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+}
+close $out
+"""
+
+work = tempfile.mkdtemp(prefix="layout_png_")
+boxes_file = os.path.join(work, "boxes.txt")
+script = os.path.join(work, "dump.tcl")
+with open(script, "w") as handle:
+    handle.write(DUMP.replace("{odb}", odb_file).replace("{boxes}", boxes_file))
+subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
+               check=True, stdout=subprocess.DEVNULL)
+
+# ----------------------------------------------------------------------------
+# Layout of plain boxes
+# ----------------------------------------------------------------------------
+# Drawn bottom to top: kind, fill colour, dither pattern (0 solid, 1 hollow).
+STYLE = [
+    ("die",   0x606060, 1),
+    ("cell",  0xa8a8a8, 0),
+    ("strip", 0xffa000, 2),
+    ("halo",  0xffd080, 0),
+    ("macro", 0x283040, 0),
+    ("M8",    0xb080d0, 1),
+    ("M9",    0x60b0b0, 1),
+    ("M5",    0x2060ff, 0),
+    ("M7",    0xd02020, 0),
+]
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("embarras_lin")
+layers = {kind: layout.layer(number, 0) for number, (kind, _, _) in enumerate(STYLE, start=1)}
+with open(boxes_file) as handle:
+    for line in handle:
+        kind, *coords = line.split()
+        top.shapes(layers[kind]).insert(db.Box(*map(int, coords)))
+
+# Pins are thinner than a pixel at this scale, so they are widened in x.
+for kind in ("M5", "M7"):
+    region = db.Region(top.begin_shapes_rec(layers[kind])).sized(150, 0)
+    top.shapes(layers[kind]).clear()
+    top.shapes(layers[kind]).insert(region)
+
+layout_file = os.path.join(work, "picture.oas")
+layout.write(layout_file)
+
+# ----------------------------------------------------------------------------
+# Render
+# ----------------------------------------------------------------------------
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.load_layout(layout_file, True)
+view.clear_layers()
+for number, (kind, color, pattern) in enumerate(STYLE, start=1):
+    props = lay.LayerProperties()
+    props.source = f"{number}/0@1"
+    props.fill_color = color
+    props.frame_color = color
+    props.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), props)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 1400, 720)
+print(png_file)
