@@ -1,0 +1,305 @@
+.. ===========================================================================
+.. plan.rst : specification, floorplan and clocking of Embarras-LIN
+.. ===========================================================================
+
+=====================
+Embarras-LIN plan
+=====================
+
+Embarras-LIN is the background linearization engine of an eight-phase
+time-interleaved VCO ADC. The converter samples at 8.84736 GS/s, and each of
+its eight phases delivers one 14-bit wrapping ring-oscillator count per core
+cycle at 1.10592 GHz. The block first-differences each count, maps the code
+through a 64-segment piecewise-linear table, and returns a signed 16-bit
+sample per phase four cycles later. In the background it correlates each
+output with the ±1 dither that it drives into the converter, and steps the
+table's offset and slope every sixteen hits on a segment. It also carries the
+256-bit transmit bus from the up-converter to the DAC interface through two
+register stages. The block never stalls.
+
+The observable behaviour (ports, arithmetic, registers, packets, stamps and
+resets) is specified in doc/interface.rst, which is the reference for
+verification. This document gives the structure, floorplan, clocking, power
+and timing budgets. The executable reference is model/embarras_lin_model.py.
+
+1. Structure
+============
+
+The block is one flat hardened macro, ``embarras_lin``, with eight 64x64
+1R1W table macros (``fakeregfile_64x64`` behind ``table_ram``). The RTL
+modules are listed in the following table.
+
+===================  =============================================  ========
+Module               Function                                       Copies
+===================  =============================================  ========
+embarras_lin         top, resets, lanes and configuration           1
+lane                 one phase's datapath                           8
+lane_capture         port register, first difference, valid         8
+dither_source        LFSR, dither pin register, 32-bit history      8
+lane_registers       CONTROL, DELAY, AMPLITUDE, STEP, SEED          8
+table_ram            wrapper of the table macro                     8
+lane_interpolate     table forwarding and interpolation             8
+lane_adapt           product, scale, accumulate, step, write        8
+prefix_adder         Kogge-Stone adder of the LMS loops             several
+carry_save_tree      partial-product reduction to two rows          several
+clock_gate           wrapper of the ICG cell                        8
+tx_pipe              two 256-bit register ranks                     1
+cfg_parser           request parser and command sequencer           1
+cfg_response         two-word response on ``m_axis``                1
+cfg_handshake        configuration side of the command crossing     1
+core_handshake       core side of the command crossing              1
+core_control         command execution, lane strobes, stamp         1
+reset_sync           two-stage reset synchronizer, test bypass      3
+reset_stretch        reset hold for a fixed count                   3
+sync_bit             two-stage bit synchronizer                     several
+===================  =============================================  ========
+
+The size parameter ``LMS_FRACTION_BITS`` in ``embarras_lin_pkg`` sets the
+fraction bits that enter the LMS multiply, from 5 to 8. It is 8, the
+largest accepted value, because the first synthesis came out below the
+planned 50,000 cells (section 8).
+
+2. Lane pipeline
+================
+
+Each lane is the pipeline of the following table, where ``t`` is the cycle in
+which the count is on ``adc_count``.
+
+=====  ===========  ==========================================================
+Cycle  Stage        Work
+=====  ===========  ==========================================================
+t      port         count, freeze bit and paired dither bit ``b(t - D)``
+                    captured
+t+1    difference   code, segment and fraction. The segment drives the macro
+                    read address. Forwarding compares start here.
+t+2    read         macro data, forwarded from the write register and the
+                    copy of the last write. Slope x fraction partial products
+                    reduced with 256 x offset, -256 x A x d and 128 to two
+                    rows.
+t+3    interpolate  carry-propagate add, shift, saturation to 16 bits.
+                    Registered as the output sample.
+t+4    product      e = y x d and the partial products of e x f
+t+5    scale        carry-propagate add, q. Bypass selects for t+6 settled.
+t+6    accumulate   the one-cycle read-modify-write loop: 3:1 bypass,
+                    saturating adders, restart select. Pre-restart sums and
+                    the step flag registered beside the loop register.
+t+7    step         offset and slope step by the one-hot shift of k
+t+8    write        write register to the macro, copy of the last write
+=====  ===========  ==========================================================
+
+The carried table word of each adapting sample is refreshed at every stage
+by a write of the same segment that passes it, so the accumulate and step
+stages see every earlier sample exactly. The interpolation sees writes held
+in the write register up to its own read stage, which is the six-sample
+visibility delay of interface section 2.7. The clock gate of each lane covers
+the product, scale, accumulate and step registers. Its enable is not frozen,
+or an adapting sample in the lane, or core reset. The write register, the
+copy and their valid bits run on the free clock, so a preload is always
+forwarded (DR-1).
+
+The loop adders use the minimum-depth parallel-prefix carry network with a
+fan-out of two described in the reference on parallel-prefix modulo 2^n - 1
+adders, section 3, as plain two's-complement adders with a carry-in of zero
+and no end-around carry.
+
+3. Configuration path
+=====================
+
+Requests arrive on ``s_axis`` in the ``cfg_clk`` domain. The parser decodes
+the header, checks the packet length and value ranges, and passes each
+command (register write, register read, preload start, preload word) to the
+core over a four-phase request and acknowledge handshake. The command word
+is held stable while the request is high, and the core samples it only after
+its two-stage synchronizer has seen the request (a qualified crossing). The
+result word (status, stamp and read data) returns the same way. The held
+words carry no reset, so a reset of one domain never changes a word that the
+other domain is sampling (DR-6).
+
+The core's request synchronizer carries no reset, and its edge detector
+resets to the state of a request already taken, so a request held across a
+core reset is ignored until it falls (DR-7). A command id bit travels with
+each command and its result, so that the configuration side can tell, after
+a core reset, whether an outstanding preload word was executed. The response
+builder sends the two-word response while the parser waits for the next
+header.
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+=========  =========  ==========  ======================================
+Clock      Period     Source      Reaches
+=========  =========  ==========  ======================================
+clk        904.22 ps  north pin   lanes, 16 macro clock pins, eight
+                                  clock gates, transmit ranks, core side
+                                  of the crossing
+cfg_clk    2.5 ns     south pin   parser, response builder,
+                                  configuration side of the crossing
+=========  =========  ==========  ======================================
+
+The two clocks are asynchronous. The ``clk`` tree starts at the north-centre
+pin. The macro clock pins are planned about 50 ps ahead of the lane
+registers, which gives the read path time and covers the 50 ps hold
+requirement of the macro inputs. The ``cfg_clk`` tree is local to the
+configuration logic at the south centre. In ``shift`` mode both clocks run
+at 10 ns and every clock gate is opened by ``scan_en`` on its test enable.
+
+4.2 Resets
+----------
+
+Each reset pin reaches only its two-stage synchronizer, which asserts
+asynchronously and releases on the clock. A stretch counter then holds the
+synchronized reset, and every other register uses it synchronously, because
+no ASAP7 scan flip-flop has an asynchronous reset. The core reset is held
+for at least 16 core cycles and released at the 18th ``clk`` edge at which
+``rst_n`` is high. The configuration reset is released at the 17th
+``cfg_clk`` edge at which ``cfg_rst_n`` is high, which is about 40 ns and
+longer than the longest core command plus both synchronizer delays (second
+review, SR-2). The configuration side also sees ``rst_n`` through a
+synchronizer of its own, so ``s_axis_tready`` falls as soon as a core reset
+begins. In test mode the synchronizers pass the reset pins through.
+
+5. Floorplan
+============
+
+The outline was fixed from the first synthesis (runs/01_first_synthesis).
+The core must hold the cell area and the table area at the starting
+utilization of 53 %::
+
+    core area = (6,069.3 + 1,872.6) um2 / 0.53 = 14,985 um2
+
+With the core inset by a margin ``m`` on every side, a die of exactly 2:1
+needs a core width of ``2h + 2m`` for a core height ``h``. With ``m`` =
+2.16 um (eight rows) this gives ``h`` = 85.49 um, rounded to 317 rows of
+0.27 um. The outline is given in the following table.
+
+==================  ======================  ==================================
+Item                Value                   Rule
+==================  ======================  ==================================
+Die                 179.82 x 89.91 um       exactly 2:1
+Core                175.50 x 85.59 um       317 rows, width 2h + 2m
+Margin              2.16 um                 equal on all four sides
+Start utilization   52.87 %                 53 % (316 rows would give 53.20 %)
+Lane column         21.94 um                core width / 8
+==================  ======================  ==================================
+
+Lane ``p`` occupies the column from ``p/8`` to ``(p+1)/8`` of the core width,
+with its count and dither pins above it on the north edge and its sample
+pins below it on the south edge, all on M5. The tables of lanes ``2j`` and
+``2j+1`` stand back to back on the column boundary between them at
+mid-height (bottom edge at y = 30.96 um), lane ``2j``'s in R0 with its pins
+facing west into its lane and lane ``2j+1``'s in MY facing east. The pair
+edges lie at x = 24.084, 67.986, 111.834 and 155.736 um, the lane
+boundaries snapped to the site grid. Each table has a 1.08 um halo, and a
+4.32 um strip in front of its pins is held to 40 % density during global
+placement, which leaves about 100 um2 for the hold buffers of the table
+inputs. The strip is released before legalization.
+
+The transmit bus runs straight north in the middle third of the width. Its
+bits are placed on M7 at three M7 tracks (0.192 um), from x = 65.3 um to
+114.5 um, in ascending order from west to east and at the same x on both
+edges, so each bit runs straight across the block. Rank 1 of the transmit
+pipe is placed by the tool near ``tx_in`` and rank 2 near ``tx_out``. The
+clock pin is at the north centre. The configuration pins, ``cfg_clk``, the
+resets and ``dout_valid`` sit at the south centre, and the scan pins west of
+it. Signals use M1 to M7, and M8 and M9 carry only the supplies.
+
+6. Power grid
+=============
+
+The grid has M1 and M2 rails at the row pitch, M5 and M6 straps at a
+10.8 um pitch, an M8 mesh at 10.8 um and M9 straps at 21.6 um, which are the
+block's supply pins. The strap widths are given in the following table.
+
+=====  ========  ========  ==========================================
+Layer  Width     Pitch     Role
+=====  ========  ========  ==========================================
+M1/M2  0.018 um  0.54 um   cell rails, VDD and VSS alternate by row
+M5     0.12 um   10.8 um   ties the rails to the upper grid
+M6     0.288 um  10.8 um   spreads current across the lanes
+M8     1.6 um    10.8 um   mesh, stacked vias down to M5
+M9     1.6 um    21.6 um   supply pins of the block
+M5     0.12 um   2.16 um   over each table, to its M4 rails
+=====  ========  ========  ==========================================
+
+The static drop limit is 3 % per rail with 3 mW in each table. The pitch was
+set by analysis of the placed design (runs/04_loop_slvt and
+runs/05_table_feed). With M8 at 21.6 um and the tables fed only through the
+core M6 straps, the estimated drop was 30 % at the tables, because each
+table drew its current along 0.288 um M6 straps to the nearest M5 strap
+that met an M8 strap. The tables now have their own M5 straps every 2.16 um
+with stacked vias straight to M8, and the M8 pitch equals the M5 pitch, so
+every M5 strap meets the mesh. The estimate then fell to 2.57 % on VDD and
+2.90 % on VSS at 0.63 V with an assumed activity of 0.1. These are
+estimates from the flow's own analysis, not the sign-off figure, which uses
+the workload's activity and is not yet measured. The M6 to M7 and M8 to M9
+connections use the cut pitches that the kit's via rules need (0.114 um).
+The feed points are the M9 straps, so a chip-level grid must reach them
+from above over the whole block (see the integration notes).
+
+7. Timing budgets
+=================
+
+The period is 904.22 ps. Each register-to-register stage at SS (0.63 V,
+100 C) must fit in the period less the 27 ps setup uncertainty, the flop's
+setup time (about 25 ps for SDFH) and the 5 % late derate on every cell and
+net (about 40 ps on a full stage), which leaves about 810 ps of logic and
+wire. The table's clock-to-output of 218 ps carries a 10 % derate because
+its Liberty is typical only. The stage slacks at SS after global placement
+of the current flow (runs/05_table_feed) are given in the following table.
+
+==============================  ====================================  ============
+Stage or path                   Limiting logic                        Slack
+==============================  ====================================  ============
+difference to table address     14-bit subtract, long net to table    >= 0
+read, table to two rows         218 ps access, forward, CSA tree      >= 0
+interpolate to ``sample``       add, saturation, net to south pins    -21.2 ps
+accumulate loop (DR-10)         3:1 bypass, 16-bit add, saturate      +115.2 ps
+into the accumulate loop        registered bypass select              +43.2 ps
+step loop (DR-10)               one-hot shift, add, clamp             +164.1 ps
+into the step stage             pre-restart sum to write register     +75.5 ps
+==============================  ====================================  ============
+
+After detailed placement, with the resizer's buffering of long nets, the
+worst setup slack at SS is -0.6 ps, on a crossing bound of one core period,
+and every core path meets. No SLVT cell was needed. The loops were given
+LVT and may take SLVT first (flow/loop_vt.tcl). The port budgets of the
+limits file are applied through the mean clock arrival at the registers.
+
+8. Size
+=======
+
+The first synthesis gave 44,439 cells (6,069 um2) with
+``LMS_FRACTION_BITS`` = 8, and 42,348 cells with 5. The parameter moves the
+count by about 700 cells a bit, so no accepted value reaches the planned
+50,000 cells, and 8, the nearest, is used. The design is 11 % below the
+estimate at its largest setting. Scan, the clock tree and hold repair add
+cells after synthesis.
+
+9. Scan
+=======
+
+Every functional flip-flop is replaced by its SDFH scan twin after the
+floorplan, and the flip-flops are stitched after global placement into 16
+chains of equal length (within one register), in serpentine order along
+columns about 2.8 um wide. The two stages of every synchronizer and every
+flip-flop with an asynchronous reset stay out of the chains, so no chain
+starts or ends on a synchronizer's first stage. The gated lane clocks count
+as ``clk``. The configuration flip-flops form one block at the start of one
+chain, which joins the ``clk`` flip-flops through one lock-up latch (DLLx1)
+clocked by ``cfg_clk``. SDFH has only an inverting output, so a chain with an
+odd number of flip-flops delivers its input inverted on ``scan_out``. The
+chain file records each chain's order, clocks and parity, and
+tests/scan/run.sh shifts a pseudo-random stream through every chain of the
+placed netlist in Icarus.
+
+10. Status
+==========
+
+RTL freeze has not been declared. The flow reaches detailed placement, and
+the clock trees, routing and the first whole sign-off run are in progress.
+The README gives the current figures and the open items.
