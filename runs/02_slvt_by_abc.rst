@@ -25,16 +25,16 @@ The placer reported::
 
 The setup results are given in the following table.
 
-==============================  ==========================================  ========
-Path                            Start and end                               Slack ps
-==============================  ==========================================  ========
-Worst                           lane 7 ``interpolate_carry[13]`` to         -21.3
+==============================  ==============================================  ========
+Path                            Start and end                                   Slack ps
+==============================  ==============================================  ========
+Worst                           lane 7 ``interpolate_carry[13]`` to             -21.3
                                 ``sample[0]``, 16 cells
-Accumulate loop, itself         lane 3 ``loop_acc2[6]`` to ``loop_acc2[12]``  +236.1
-Accumulate loop, worst input    lane 0 ``accumulate_from_loop`` to          +103.2
+Accumulate loop, itself         lane 3 ``loop_acc2[6]`` to ``loop_acc2[12]``      +236.1
+Accumulate loop, worst input    lane 0 ``accumulate_from_loop`` to              +103.2
                                 ``loop_acc1[2]``
-Step loop, itself               lane 5 ``write_word[39]`` to itself         +266.2
-==============================  ==========================================  ========
+Step loop, itself               lane 5 ``write_word[39]`` to itself             +266.2
+==============================  ==============================================  ========
 
 TNS was -117.1 ps over 9 endpoints, all in the interpolate stage of lane 7.
 The worst path starts with a scan flop (SDFHx1, 231 ps clock to QN into

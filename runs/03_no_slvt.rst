@@ -18,15 +18,15 @@ dont-use list, from synthesis on (``FLOW_VARIANT=no_slvt``). Synthesis gave
 
 The worst paths are given in the following table.
 
-=====================================================  ==========  ========
-Endpoint                                               Stage       Slack ps
-=====================================================  ==========  ========
-lane 5 ``write_word[44]`` from ``step_sum2[14]``       step        -53.2
-lane 6 ``u_macro/raddr_in[5]`` from                    difference  -43.5
+=====================================================  ============  ========
+Endpoint                                               Stage         Slack ps
+=====================================================  ============  ========
+lane 5 ``write_word[44]`` from ``step_sum2[14]``       step          -53.2
+lane 6 ``u_macro/raddr_in[5]`` from                    difference    -43.5
 ``u_capture.previous_count[1]``
-lane 6 ``read_segment[5]``                             difference  -31.1
-lane 7 ``sample[2]`` from ``interpolate_sum[6]``       interpolate -17.3
-=====================================================  ==========  ========
+lane 6 ``read_segment[5]``                             difference    -31.1
+lane 7 ``sample[2]`` from ``interpolate_sum[6]``       interpolate   -17.3
+=====================================================  ============  ========
 
 TNS was -681.2 ps over 31 endpoints, of which 12 are the slope bits of lane
 5's step stage. Hold with ideal clocks was +18.8 ps. The step path shows the
