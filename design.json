@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=golden",
@@ -72,7 +72,7 @@
       "+test=hazards +seed=2",
       "+test=core_reset +seed=3",
       "+test=cfg_reset +seed=4",
-      "+test=freeze_preload +seed=5"
+      "+test=steps"
     ],
     "timescale": "1ns/1ps"
   },

@@ -293,8 +293,10 @@ length is refused with LENGTH whatever its address or value. The length of
 a preload is checked against 1 + 2 x count with the count as received, so a
 preload header with count 0 and ``tlast`` is refused with RANGE, and a
 preload that is refused for its count or its freeze state but ends at the
-wrong word is refused with LENGTH, with 0 in its data word. A command cut by
-a core reset whose packet also ends at the wrong word is answered LENGTH.
+wrong word is refused with LENGTH, with 0 in its data word. A core reset
+never changes the status of a packet refused with COMMAND, LENGTH or RANGE.
+A preload cut by a core reset whose packet also ends at the wrong word is
+answered LENGTH with the number of segment words written before the reset.
 A packet that
 ends with an error is always consumed up to its ``tlast``, and the next word
 is taken as a header.
@@ -361,7 +363,8 @@ cycle 0 of section 2.1. A core reset:
   through the reset
 * ends the command that the configuration side has outstanding with status
   CORE_RESET. Such a command is never executed after the reset, although it
-  may have been executed before it. A command whose result had already
+  may have been executed before it. A command whose last word was taken but
+  not yet passed to the core when the reset began always gets CORE_RESET. A command whose result had already
   crossed back when the configuration side saw the reset gets its normal
   response instead, so either answer is correct for a command in flight at a
   core reset. A preload in progress is consumed to its ``tlast`` after the

@@ -111,6 +111,62 @@ package embarras_lin_ref_pkg;
     return sat16(sum);
   endfunction
 
+  // Sum before the clamp, for the saturation counters
+  function automatic longint interpolate_raw(logic [63:0] word, int fraction, int amplitude, bit dither);
+    longint product;
+    longint sum;
+    product = longint'(word_slope(word)) * fraction + 128;
+    sum     = longint'(word_offset(word)) + (product >>> 8);
+    return dither ? sum - amplitude : sum + amplitude;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Saturation events of one adapting sample
+  // --------------------------------------------------------------------------
+
+  localparam int EVENT_ACC1_HIGH   = 0;
+  localparam int EVENT_ACC1_LOW    = 1;
+  localparam int EVENT_ACC2_HIGH   = 2;
+  localparam int EVENT_ACC2_LOW    = 3;
+  localparam int EVENT_OFFSET_HIGH = 4;
+  localparam int EVENT_OFFSET_LOW  = 5;
+  localparam int EVENT_SLOPE_ZERO  = 6;
+  localparam int EVENT_SLOPE_MAX   = 7;
+  localparam int EVENT_STEP        = 8;
+  localparam int EVENT_TOTAL       = 9;
+
+  function automatic logic [EVENT_TOTAL-1:0] adapt_events(logic [63:0] word, int y, bit dither, int fraction,
+                                                          int step);
+    logic [EVENT_TOTAL-1:0] events;
+    int     error;
+    int     scaled_fraction;
+    longint sum1;
+    longint sum2;
+    longint offset;
+    longint slope;
+
+    events          = '0;
+    error           = dither ? y : -y;
+    scaled_fraction = fraction & ~((1 << (8 - FRACTION_BITS)) - 1);
+    sum1            = longint'(word_acc1(word)) + error;
+    sum2            = longint'(word_acc2(word)) + ((longint'(error) * scaled_fraction) >>> 8);
+    events[EVENT_ACC1_HIGH] = sum1 > 32767;
+    events[EVENT_ACC1_LOW]  = sum1 < -32768;
+    events[EVENT_ACC2_HIGH] = sum2 > 32767;
+    events[EVENT_ACC2_LOW]  = sum2 < -32768;
+    if (word_hits(word) < 15)
+      return events;
+
+    offset = longint'(word_offset(word)) + (longint'(sat16(sum1)) >>> step);
+    slope  = longint'(word_slope(word)) + (longint'(sat16(sum2)) >>> step);
+    events[EVENT_OFFSET_HIGH] = offset > 32767;
+    events[EVENT_OFFSET_LOW]  = offset < -32768;
+    events[EVENT_SLOPE_ZERO]  = slope < 0;
+    events[EVENT_SLOPE_MAX]   = slope > 4095;
+    events[EVENT_STEP]        = sat16(sum1) != 0 || sat16(sum2) != 0;
+    return events;
+  endfunction
+
   function automatic logic [63:0] adapt(logic [63:0] word, int y, bit dither, int fraction, int step);
     int     error;
     int     scaled_fraction;

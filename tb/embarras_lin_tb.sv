@@ -385,6 +385,7 @@ module embarras_lin_tb;
   logic [31:0] cmd_data         [MAX_COMMANDS];
   bit          cmd_need_reset   [MAX_COMMANDS];
   bit          cmd_setup        [MAX_COMMANDS];
+  bit          cmd_exact        [MAX_COMMANDS];
   int          command_count    = 0;
   int          oldest_open      = 0;
   int          last_stamp_cycle = -1;
@@ -542,17 +543,12 @@ module embarras_lin_tb;
         cmd_allowed[id] = status_bit(STATUS_OK);
     end else begin
       expected_length = 1 + 2 * count;
-      if (count == 0 || count > 64) begin
-        // Count 0 in a header-only packet meets both the LENGTH and the RANGE rule.
-        cmd_allowed[id] = status_bit(STATUS_RANGE);
-        if (sent != expected_length || sent == 1)
-          cmd_allowed[id] |= status_bit(STATUS_LENGTH);
-      end else if (sent == 1) begin
+      if (sent != expected_length && (sent == 1 || count == 0 || count > 64 || !host_frozen[phase])) begin
         cmd_allowed[id] = status_bit(STATUS_LENGTH);
+      end else if (count == 0 || count > 64) begin
+        cmd_allowed[id] = status_bit(STATUS_RANGE);
       end else if (!host_frozen[phase]) begin
         cmd_allowed[id] = status_bit(STATUS_NOT_FROZEN);
-        if (sent != expected_length)
-          cmd_allowed[id] |= status_bit(STATUS_LENGTH);
       end else if (sent != expected_length) begin
         cmd_allowed[id]      = status_bit(STATUS_LENGTH);
         cmd_expect_count[id] = sent < expected_length ? (sent - 1) / 2 : count;
@@ -577,6 +573,9 @@ module embarras_lin_tb;
     cmd_state[id]        = STATE_QUEUED;
     cmd_need_reset[id]   = 1'b0;
     cmd_setup[id]        = setup;
+    cmd_exact[id]        = 1'b0;
+    if (setup && cmd_kind[id] == 3)
+      setup_open++;
     cmd_stamp_cycle[id]  = -1;
     cmd_status[id]       = -1;
     cmd_data[id]         = '0;
@@ -690,6 +689,7 @@ module embarras_lin_tb;
     int  written;
     int  reset_cycle;
     bit  reset_near;
+    bit  refused;
     string name;
 
     id = oldest_open;
@@ -709,9 +709,12 @@ module embarras_lin_tb;
     name               = $sformatf("command %0d (header %h)", id, cmd_header[id]);
     advance_oldest();
 
+    // A packet refused for its command, length or range keeps that status through a core reset
     allowed    = cmd_allowed[id];
-    reset_near = core_reset_time > cmd_accept_time[id] - 4.0 * cfg_period;
-    if (reset_near)
+    refused    = (allowed & (status_bit(STATUS_COMMAND) | status_bit(STATUS_LENGTH)
+                             | status_bit(STATUS_RANGE))) != 0;
+    reset_near = core_reset_time > cmd_accept_time[id] - 4.0 * cfg_period && !cmd_exact[id];
+    if (reset_near && !refused)
       allowed |= status_bit(STATUS_CORE_RESET);
     if (cmd_need_reset[id])
       allowed = status_bit(STATUS_CORE_RESET);
@@ -722,15 +725,19 @@ module embarras_lin_tb;
       fail($sformatf("%s: status %0d, allowed mask %b, data %h", name, status, allowed, data_word));
       return;
     end
+    reach_count[REACH_STATUS + status]++;
 
     // Preload outcome
     if (cmd_kind[id] == 3) begin
       written = int'(data_word);
       if (status == STATUS_OK || status == STATUS_LENGTH) begin
-        if (written != cmd_expect_count[id])
+        // A core reset may stop the writes before the wrong end of the packet arrives
+        if (written != cmd_expect_count[id]
+            && !(status == STATUS_LENGTH && reset_near && written < cmd_expect_count[id])) begin
           fail($sformatf("%s: status %0d data %0d, expected %0d segment words",
                          name, status, written, cmd_expect_count[id]));
-        written = cmd_expect_count[id];
+          written = cmd_expect_count[id];
+        end
       end else if (status == STATUS_CORE_RESET) begin
         if (written > cmd_pairs[id] || written > int'(cmd_header[id][15:8])) begin
           fail($sformatf("%s: core reset status with %0d words written of %0d sent",
@@ -759,6 +766,8 @@ module embarras_lin_tb;
           add_window(cmd_accept_cycle[id] + 1, stamp_cycle, cmd_phase[id],
                      cmd_address[id] % 64, written, cmd_preload_base[id], 1'b0);
       end
+      if (cmd_setup[id])
+        setup_answered(id, written);
       return;
     end
 
@@ -777,6 +786,18 @@ module embarras_lin_tb;
       add_register_event(stamp_cycle, id, 1'b0);
     end else begin
       add_register_event(stamp_cycle, id, 1'b1);
+    end
+  endfunction
+
+  // The first preload of a run opens the traffic to each segment as soon as it is answered
+  function automatic void setup_answered(int id, int written);
+    if (mask_follows)
+      for (int i = 0; i < written; i++)
+        segment_mask[cmd_phase[id]][(cmd_address[id] + i) % 64] = 1'b1;
+    setup_open--;
+    if (setup_open == 0 && setup_end_cycle < 0) begin
+      setup_end_cycle = cycle;
+      mask_follows    = 1'b0;
     end
   endfunction
 
@@ -803,6 +824,34 @@ module embarras_lin_tb;
   int          model_cycle     = 1;
   int          model_checks    = 0;
   int          model_skipped   = 0;
+  int          setup_skipped   = 0;
+  int          setup_open      = 0;
+  int          setup_end_cycle = -1;
+  bit          mask_follows    = 1'b0;
+
+  // Reach counters
+  localparam int REACH_Y_HIGH      = 0;
+  localparam int REACH_Y_LOW       = 1;
+  localparam int REACH_ACC1_HIGH   = 2;
+  localparam int REACH_ACC1_LOW    = 3;
+  localparam int REACH_ACC2_HIGH   = 4;
+  localparam int REACH_ACC2_LOW    = 5;
+  localparam int REACH_OFFSET_HIGH = 6;
+  localparam int REACH_OFFSET_LOW  = 7;
+  localparam int REACH_SLOPE_ZERO  = 8;
+  localparam int REACH_SLOPE_MAX   = 9;
+  localparam int REACH_DELAY_8     = 10;
+  localparam int REACH_DELAY_31    = 11;
+  localparam int REACH_STATUS      = 12;
+  localparam int REACH_TOTAL       = 18;
+
+  string       reach_name [REACH_TOTAL] = '{
+    "y_high", "y_low", "acc1_high", "acc1_low", "acc2_high", "acc2_low",
+    "offset_high", "offset_low", "slope_zero", "slope_max", "delay_8", "delay_31",
+    "status_ok", "status_command", "status_length", "status_range", "status_not_frozen",
+    "status_core_reset"};
+  int          reach_count [REACH_TOTAL];
+  int          step_count  [8][16];
 
   // Register events, in stamp order
   int          event_cycle     [$];
@@ -900,6 +949,8 @@ module embarras_lin_tb;
     bit          matched;
     bit          out_valid;
     bit          expected_pin;
+    longint      raw;
+    logic [EVENT_TOTAL-1:0] events;
     logic [13:0] code;
     logic [63:0] word;
 
@@ -1038,10 +1089,24 @@ module embarras_lin_tb;
 
         if (out_valid && checking_started(t + 4)) begin
           observed = int'($signed(data_seen[t + 4][16 * p +: 16]));
-          if (!known) begin
+          if (!known && (setup_end_cycle < 0 || t < setup_end_cycle)) begin
+            setup_skipped++;
+          end else if (!known) begin
             model_skipped++;
           end else begin
             matched = observed == y;
+            if (matched) begin
+              raw = interpolate_raw(table_word[p][segment], fraction, model_register[p][REG_AMPLITUDE],
+                                    sample_dither[slot][p]);
+              if (raw > 32767)
+                reach_count[REACH_Y_HIGH]++;
+              if (raw < -32768)
+                reach_count[REACH_Y_LOW]++;
+              if (model_register[p][REG_AMPLITUDE] != 0 && delay == 8)
+                reach_count[REACH_DELAY_8]++;
+              if (model_register[p][REG_AMPLITUDE] != 0 && delay == 31)
+                reach_count[REACH_DELAY_31]++;
+            end
             for (int w = 0; w < window_start.size(); w++) begin
               if (!window_unknown[w] && window_phase[w] == p && window_start[w] <= c
                   && c <= window_end[w] && in_window(w, segment)) begin
@@ -1074,6 +1139,15 @@ module embarras_lin_tb;
         pending_cycle[p]   = c + 1;
         pending_segment[p] = segment;
         pending_known[p]   = table_known[p][segment] && sample_known[slot][p];
+        if (pending_known[p]) begin
+          events = adapt_events(table_word[p][segment], sample_y[slot][p], sample_dither[slot][p],
+                                sample_fraction[slot][p], model_register[p][REG_STEP]);
+          for (int i = 0; i < 8; i++)
+            if (events[i])
+              reach_count[REACH_ACC1_HIGH + i]++;
+          if (events[EVENT_STEP])
+            step_count[p][model_register[p][REG_STEP]]++;
+        end
         pending_word[p]    = adapt(table_word[p][segment], sample_y[slot][p], sample_dither[slot][p],
                                    sample_fraction[slot][p], model_register[p][REG_STEP]);
       end
@@ -1182,9 +1256,18 @@ module embarras_lin_tb;
     void'(preload(phase, first, words, setup));
   endfunction
 
+  // One word and then chunks of nine, taken phase by phase, so that the traffic can follow the first preload
   function automatic void preload_all(int style, int round);
+    if (setup_end_cycle < 0) begin
+      mask_follows = 1'b1;
+      for (int p = 0; p < phase_total; p++)
+        segment_mask[p] = '0;
+    end
     for (int p = 0; p < phase_total; p++)
-      preload_phase(p, 0, 64, style, round, 1'b1);
+      preload_phase(p, 0, 1, style, round, 1'b1);
+    for (int chunk = 0; chunk < 7; chunk++)
+      for (int p = 0; p < phase_total; p++)
+        preload_phase(p, 1 + 9 * chunk, 9, style, round, 1'b1);
   endfunction
 
   function automatic void write_all(int address, int values [8]);
@@ -1211,7 +1294,7 @@ module embarras_lin_tb;
     while (background_on) begin
       core_cycles(period_cycles);
       phase = $urandom_range(0, 7);
-      if (request_data.size() - words_taken < 8) begin
+      if (background_on && request_data.size() - words_taken < 8) begin
         void'(read_register(phase, $urandom_range(0, 4)));
         if ($urandom_range(0, 3) == 0)
           void'(write_register(phase, REG_AMPLITUDE, $urandom_range(100, 1500)));
@@ -1434,6 +1517,8 @@ module embarras_lin_tb;
     logic [31:0] words [$];
     logic [63:0] table_words [$];
     int command;
+    int id;
+    int first_word;
 
     start_run();
     set_mode_all(MODE_MASK);
@@ -1536,7 +1621,172 @@ module embarras_lin_tb;
     core_cycles(100);
     read_all();
     wait_idle();
+
+    // Two faults in one packet, the first in table order wins
+    words.delete();
+    words.push_back(header(1, 1, 0, 9));
+    words.push_back(1);
+    words.push_back(2);
+    void'(queue_packet(words, 3, 1'b0));
+    void'(queue_packet(words, 1, 1'b0));
+    words.delete();
+    words.push_back(header(2, 3, 0, 8'hFF));
+    words.push_back(0);
+    void'(queue_packet(words, 2, 1'b0));
+    words.delete();
+    words.push_back(header(1, 0, 0, REG_DELAY));
+    words.push_back(3);
+    words.push_back(20);
+    void'(queue_packet(words, 3, 1'b0));
+    words.delete();
+    words.push_back(header(1, 0, 0, REG_STEP));
+    words.push_back(16);
+    words.push_back(16);
+    words.push_back(1);
+    void'(queue_packet(words, 4, 1'b0));
+    words.delete();
+    words.push_back(header(3, 1, 0, 5));
+    words.push_back(1);
+    words.push_back(2);
+    void'(queue_packet(words, 3, 1'b0));
+    void'(queue_packet(words, 2, 1'b0));
+    words.delete();
+    words.push_back(header(3, 1, 65, 5));
+    for (int i = 0; i < 4; i++)
+      words.push_back(32'hBAD0_0000 + i);
+    void'(queue_packet(words, 1, 1'b0));
+    void'(queue_packet(words, 5, 1'b0));
+    words.delete();
+    words.push_back(header(3, 6, 3, 20));
+    for (int i = 0; i < 8; i++)
+      words.push_back(32'h0123_0000 + i);
+    void'(queue_packet(words, 1, 1'b0));
+    void'(queue_packet(words, 5, 1'b0));
+    void'(queue_packet(words, 6, 1'b0));
+    void'(queue_packet(words, 7, 1'b0));
+    void'(queue_packet(words, 9, 1'b0));
+    wait_idle();
+    core_cycles(50);
+
+    // Core reset in the middle of refused packets, which keep their status
+    words.delete();
+    words.push_back(header(7, 2, 0, 0));
+    for (int i = 0; i < 40; i++)
+      words.push_back($urandom());
+    first_word = request_data.size();
+    void'(queue_packet(words, 41, 1'b0));
+    wait (words_taken > first_word + 12);
+    #(0.4);
+    pulse_core_reset(3.0);
+    wait_core_running();
+    words.delete();
+    words.push_back(header(3, 3, 65, 0));
+    for (int i = 0; i < 130; i++)
+      words.push_back($urandom());
+    first_word = request_data.size();
+    void'(queue_packet(words, 131, 1'b0));
+    wait (words_taken > first_word + 30);
+    #(0.4);
+    pulse_core_reset(3.0);
+    wait_core_running();
+    wait_idle();
+    core_cycles(50);
+
+    // Core reset right after the word that issues a command, while the parser waits to send it
+    id = write_register(2, REG_AMPLITUDE, 777);
+    first_word = request_data.size() - 2;
+    wait (words_taken > first_word + 1);
+    #(0.3);
+    cmd_need_reset[id] = 1'b1;
+    pulse_core_reset(2.0);
+    wait_core_running();
+    wait_idle();
+
+    table_words.delete();
+    for (int i = 0; i < 4; i++)
+      table_words.push_back(make_word(-1500 - 700 * i, 900 + 100 * i, 0, 0, 0));
+    first_word = request_data.size();
+    id = preload(1, 44, table_words, 1'b0);
+    wait (words_taken > first_word + 4);
+    #(0.3);
+    cmd_need_reset[id] = 1'b1;
+    pulse_core_reset(2.0);
+    wait_core_running();
+    wait_idle();
+
+    // The same on an early tlast after a complete segment word: LENGTH, one word written
+    words.delete();
+    words.push_back(header(3, 2, 4, 50));
+    foreach (table_words[i]) begin
+      words.push_back(table_words[i][31:0] ^ 32'h0000_5550);
+      words.push_back(table_words[i][63:32]);
+    end
+    first_word = request_data.size();
+    id = queue_packet(words, 5, 1'b0);
+    cmd_exact[id]        = 1'b1;
+    cmd_allowed[id]      = status_bit(STATUS_LENGTH);
+    cmd_expect_count[id] = 1;
+    wait (words_taken > first_word + 4);
+    #(0.3);
+    pulse_core_reset(2.0);
+    wait_core_running();
+    wait_idle();
+    core_cycles(100);
+    read_all();
+    wait_idle();
     core_cycles(300);
+  endtask
+
+  function automatic int step_accumulator(int pick);
+    case (pick % 4)
+      0:       return $urandom_range(0, 65535) - 32768;
+      1:       return $urandom_range(0, 600) - 300;
+      2:       return $urandom_range(16384, 32767);
+      default: return -$urandom_range(16384, 32768);
+    endcase
+  endfunction
+
+  task automatic run_steps();
+    int amplitudes [8] = '{0, 40, 300, 1000, 7, 120, 2500, 60};
+    int steps      [8];
+    int zeros      [8] = '{default: 0};
+    int ones       [8] = '{default: 1};
+    logic [63:0] table_words [$];
+
+    start_run();
+    set_mode_all(MODE_MASK);
+    write_all(REG_AMPLITUDE, amplitudes);
+    mask_follows = 1'b1;
+    for (int p = 0; p < phase_total; p++)
+      segment_mask[p] = '0;
+
+    // Each phase takes every STEP value once, on eight segments preloaded at their sixteenth hit
+    for (int round = 0; round < 16; round++) begin
+      for (int p = 0; p < phase_total; p++) begin
+        table_words.delete();
+        for (int i = 0; i < 8; i++)
+          table_words.push_back(make_word($urandom_range(0, 6000) - 3000, $urandom_range(100, 3995),
+                                          step_accumulator(i + p + round),
+                                          step_accumulator(i / 4 + 3 * p + round), 15));
+        void'(preload(p, (8 * round) % 64, table_words, round == 0));
+        steps[p] = (round + 5 * p) % 16;
+      end
+      write_all(REG_STEP, steps);
+      wait_idle();
+      for (int p = 0; p < phase_total; p++) begin
+        segment_mask[p] = '0;
+        for (int i = 0; i < 8; i++)
+          segment_mask[p][(8 * round + i) % 64] = 1'b1;
+      end
+      write_all(REG_CONTROL, zeros);
+      wait_idle();
+      core_cycles(60);
+      write_all(REG_CONTROL, ones);
+      wait_idle();
+      core_cycles(20);
+    end
+    read_all();
+    wait_idle();
   endtask
 
   task automatic run_freeze_preload();
@@ -1700,7 +1950,9 @@ module embarras_lin_tb;
     read_all();
     wait_idle();
 
-    // Reset in mid-preload; the host abandons its packet and resends it
+    // Reset in mid-preload; the host abandons its packet and resends it. The traffic of phase 2
+    // keeps off the segments that the abandoned packet leaves unknown.
+    segment_mask[2][27:20] = '0;
     preload_phase(2, 20, 8, 0, 0, 1'b0);
     first_word = request_data.size() - 17;
     wait_words_taken(first_word + 7);
@@ -1709,6 +1961,7 @@ module embarras_lin_tb;
     void'(read_register(2, REG_AMPLITUDE));
     preload_phase(2, 20, 8, 0, 0, 1'b0);
     wait_idle();
+    segment_mask[2] = '1;
     core_cycles(100);
 
     // Short reset right after a read is taken, then a second read at once
@@ -1740,6 +1993,51 @@ module embarras_lin_tb;
   // Run control
   // ==========================================================================
 
+  // ==========================================================================
+  // Reach of each run
+  // ==========================================================================
+
+  int unchecked_limit = 0;
+
+  function automatic void require_reach(int first, int last);
+    for (int i = first; i <= last; i++)
+      if (reach_count[i] == 0)
+        fail($sformatf("%s never reached", reach_name[i]));
+  endfunction
+
+  function automatic void check_reach();
+    string line;
+    int    missing;
+    for (int i = 0; i < REACH_TOTAL; i++)
+      $display("REACH %-18s %0d", reach_name[i], reach_count[i]);
+    missing = 0;
+    line    = "";
+    for (int p = 0; p < phase_total; p++)
+      for (int k = 0; k < 16; k++)
+        if (step_count[p][k] == 0) begin
+          missing++;
+          line = {line, $sformatf(" %0d/%0d", p, k)};
+        end
+    $display("REACH steps by phase and k: %0d of 128 pairs", 128 - missing);
+
+    case (test_name)
+      "hazards": require_reach(REACH_Y_HIGH, REACH_SLOPE_MAX);
+      "dither": require_reach(REACH_DELAY_8, REACH_DELAY_31);
+      "errors": require_reach(REACH_STATUS, REACH_TOTAL - 1);
+      "core_reset": begin
+        require_reach(REACH_DELAY_31, REACH_DELAY_31);
+        require_reach(REACH_STATUS + STATUS_CORE_RESET, REACH_STATUS + STATUS_CORE_RESET);
+      end
+      "steps": begin
+        require_reach(REACH_OFFSET_HIGH, REACH_SLOPE_MAX);
+        if (missing > 0)
+          fail($sformatf("%0d phase and STEP pairs without a step:%s", missing, line));
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
   task automatic finish_run();
     int open;
     open = 0;
@@ -1751,8 +2049,16 @@ module embarras_lin_tb;
     model_advance(1'b1);
     if (event_cycle.size() > 0)
       fail($sformatf("%0d register events beyond the end of the run", event_cycle.size()));
-    $display("test %s seed %0d: %0d cycles, %0d commands, %0d host checks, %0d model checks, %0d samples on unknown words",
-             test_name, seed, cycle, command_count, check_count, model_checks, model_skipped);
+    $display("test %s seed %0d: %0d cycles, %0d commands, %0d host checks, %0d model checks",
+             test_name, seed, cycle, command_count, check_count, model_checks);
+    $display("unchecked samples: %0d in the first preload (to cycle %0d), %0d after it",
+             setup_skipped, setup_end_cycle, model_skipped);
+    if (setup_end_cycle < 0)
+      fail("the first preload was never answered");
+    if (model_skipped > unchecked_limit)
+      fail($sformatf("%0d samples unchecked after the first preload, limit %0d", model_skipped,
+                     unchecked_limit));
+    check_reach();
     if (error_count == 0 && model_checks > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1801,7 +2107,11 @@ module embarras_lin_tb;
     cycle_number[0] = -1000;
     count_driven[0] = '0;
     dither_seen[0]  = '0;
+    for (int i = 0; i < REACH_TOTAL; i++)
+      reach_count[i] = 0;
     for (int p = 0; p < phase_total; p++) begin
+      for (int k = 0; k < 16; k++)
+        step_count[p][k] = 0;
       code_mode[p]      = MODE_MASK;
       code_center[p]    = 8192;
       code_swing[p]     = 0;
@@ -1855,6 +2165,7 @@ module embarras_lin_tb;
       "dither":         run_dither();
       "errors":         run_errors();
       "freeze_preload": run_freeze_preload();
+      "steps":          run_steps();
       "core_reset":     run_core_reset();
       "cfg_reset":      run_cfg_reset();
       default: begin
