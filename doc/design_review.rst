@@ -41,7 +41,7 @@ DR-7   A short core reset is missed by the              serious   Core reset str
 DR-8   A core reset clears the dither history and       minor     The history has no reset and shifts every        bench ``core_reset``
        samples after it pair with wrong bits.                     cycle.
 DR-9   Reset leaves D = 0 and the LFSR at zero.         minor     Reset to D = 8, A = 0, k = 8, nonzero seeds.     bench ``core_reset``, ``dither``
-DR-10  The step stage exceeds the period and the loop   serious   One-hot k decoded at register write. Loop        placed timing run, runs/
+DR-10  The step stage exceeds the period and the loop   serious   One-hot k decoded at register write. Loop        runs/05_table_feed (loop slack)
        budgets are understated.                                   adders get LVT and SLVT first.
 DR-11  The outline misses 53 % and the row grid.        minor     Core area from the first synthesis at 53 %,      scripts/check_floorplan.tcl
                                                                   whole rows, die exactly 2:1.                     in CI
