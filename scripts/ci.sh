@@ -47,6 +47,8 @@ step cases_current bash -c "python3 model/make_cases.py --out $out/cases >/dev/n
 step unit_lane bash tests/unit/run.sh
 step unit_lane_broken bash tests/unit/run.sh --broken-adder
 step unit_control bash tests/unit/control/run.sh
+step fourstate bash tests/fourstate/run.sh
+step fourstate_no_reset bash tests/fourstate/run.sh --no-reset
 step docs python3 -c "
 import sys, glob, docutils.core
 bad = 0
