@@ -25,7 +25,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: ci synth floorplan global-place place flow-ci \
-        check-floorplan check-placed layout-png \
+        check-floorplan check-placed check-vt layout-png \
         clean-synth clean-floorplan clean-place clean-flow
 
 # ----------------------------------------------------------------------------
@@ -53,10 +53,16 @@ place:
 # Checks
 # ----------------------------------------------------------------------------
 flow-ci: global-place
-	$(MAKE) --no-print-directory -k check-placed check-floorplan
+	$(MAKE) --no-print-directory -k check-placed check-floorplan check-vt VT_ODB=$(RESULTS)/3_3_place_gp.odb
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# SLVT share of the standard cells, on the detailed placement unless VT_ODB
+# names another database
+VT_ODB ?= $(RESULTS)/3_place.odb
+check-vt:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt ODB_FILE=$(VT_ODB)
 
 check-placed:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
