@@ -40,8 +40,11 @@ column. The block is not signed off: no routed database has passed the
 ## What is closed and what is open
 
 Closed, by `signoff run signoff/embarras_lin.toml --only lock,design,bench,coverage,mutants`:
-the lock, the design description, all twelve bench runs, coverage (90 % of
-lines and branches) and mutants (both bars). The flow reaches detailed
+the lock, the design description, all twelve bench runs, coverage (98.8 %
+of lines, 97.9 % of branches) and mutants (30 of 30, and 18 of 20 in
+control logic; the two survivors are explained in tb/README.rst). `make ci`
+passes from a clean clone (12 passed, 0 failed, about 25 minutes on 6
+cores). The flow reaches detailed
 placement with setup at SS within 1 ps of closure, and `--early` passes the
 constraints (sdc, constrained, exceptions) on the placed database. The scan
 shift simulation passes through all 16 chains of the placed netlist.
