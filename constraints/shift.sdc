@@ -33,6 +33,13 @@ set_case_analysis 1 [get_ports scan_en]
 # the table write enables stay off while the chains shift.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive while the chains shift. In test
+# mode they reach the registers through the synchronizer bypass, and their
+# combinational path to s_axis_tready would otherwise take both port budgets
+# of the shift period.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports cfg_rst_n]
+
 # ---------------------------------------------------------------------------
 # Environment and derates
 # ---------------------------------------------------------------------------
@@ -77,3 +84,24 @@ set_input_delay  {*}$cfg_clock -max 5000 $cfg_inputs
 set_input_delay  {*}$cfg_clock -min 0    $cfg_inputs
 set_output_delay {*}$cfg_clock -max 5000 $cfg_outputs
 set_output_delay {*}$cfg_clock -min 0    $cfg_outputs
+
+# ---------------------------------------------------------------------------
+# Command and result crossing
+# ---------------------------------------------------------------------------
+
+# While the chains shift, the held command and result words and the request
+# and acknowledge still reach their functional loads in the other domain,
+# whose scan flip-flops select scan data and whose synchronizer stages are
+# not in a chain. These paths stay asynchronous crossings, bounded as in
+# func.sdc, and their hold check has no meaning.
+set request_start     [get_cells {u_cfg_handshake.request*}]
+set command_start     [get_cells {u_cfg_handshake.command_*}]
+set acknowledge_start [get_cells {u_core_handshake.acknowledge*}]
+set result_start      [get_cells {u_core_control.result_*}]
+set core_reset_start  [get_cells {u_core_reset_stretch.rst*}]
+
+set_max_delay 904.22 -ignore_clock_latency -from [concat $request_start $command_start] -to [get_clocks clk]
+set_false_path -hold -from [concat $request_start $command_start] -to [get_clocks clk]
+
+set_max_delay 904.22 -ignore_clock_latency -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]
+set_false_path -hold -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]

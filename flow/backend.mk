@@ -5,8 +5,8 @@
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-# Repair sees SS for setup and both corners for hold. The table macro has
-# only its typical Liberty, so the same view is loaded at both corners.
+# Repair works on both corners, so hold is fixed at FF as well as at SS. The
+# table macro has only its typical Liberty, which is loaded at both.
 export CORNERS                 = slow fast
 export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -26,8 +26,8 @@ export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export FUNC_SDC_FILE           = $(REPO_DIR)/constraints/func.sdc
 
-# Margins in ps. Hold keeps a little over the extraction spread seen between
-# global route and sign-off.
+# Margins in ps. Hold is repaired 5 ps past the uncertainty, to leave room
+# for the step from estimated to extracted parasitics.
 export HOLD_SLACK_MARGIN       = 5
 export SETUP_SLACK_MARGIN      = 0
 
@@ -39,10 +39,11 @@ export TABLE_CLOCK_LEAD_PS     = 50
 # ----------------------------------------------------------------------------
 # ASAP7 has no antenna rules.
 export SKIP_ANTENNA_REPAIR     = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_post.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Stop a run that does not converge. Clean runs finish well inside this.
+# A run that has not converged by then is stopped.
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

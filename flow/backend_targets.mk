@@ -2,7 +2,7 @@
 # backend_targets.mk : clock tree to GDS, clock report, sign-off
 # ============================================================================
 
-.PHONY: cts route final clock-report scan-shift signoff signoff-run signoff-checks
+.PHONY: cts route final clock-report scan-shift signoff signoff-run signoff-checks check-vt-final fourstate
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -36,7 +36,13 @@ scan-shift:
 signoff: final
 	$(MAKE) --no-print-directory -k signoff-checks
 
-signoff-checks: signoff-run scan-shift clock-report check-floorplan
+signoff-checks: signoff-run scan-shift clock-report check-floorplan check-vt-final fourstate
+
+check-vt-final:
+	$(MAKE) --no-print-directory check-vt VT_ODB=$(RESULTS)/6_final.odb
+
+fourstate:
+	FLOW_HOME=$(FLOW_HOME) tests/fourstate/run.sh
 
 signoff-run:
 	signoff run signoff/embarras_lin.toml -j $(NUM_CORES) --record

@@ -58,8 +58,8 @@ if {[llength $tree_nets] == 0} {
 # Each table gets its own BUFx8 beside its clock pins, so that the 50 fF of
 # the two pins does not slow the register branch it starts from. The source
 # is the tree net whose arrival, plus the buffer and the wire to it, comes
-# closest to the target. A second pass corrects the buffer delay from the
-# first placement.
+# closest to the target. Later passes correct the buffer and wire delay
+# from the placement before.
 proc table_clock_source {tree_nets pin_x pin_y delay target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best_net  ""
@@ -91,7 +91,7 @@ foreach entry $::table_clock_pins {
 
 set buffers {}
 set delays  {}
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   dict for {inst_name pin_names} $tables {
     set table   [$block findInst $inst_name]
     set pin_box [[$table findITerm [lindex $pin_names 0]] getBBox]
@@ -136,8 +136,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set source_arrival [get_property [get_pins [$source_driver getName]/Y] arrival_max_rise]
     set arrival [get_property [get_pins $inst_name/[lindex $pin_names 0]] arrival_max_rise]
     dict set delays $inst_name [expr {$arrival - $source_arrival - $::table_clock_wire * $source_distance}]
-    puts [format "cts_post: pass %d %-40s from %-24s %6.1f um, %6.1f ps ahead of the register mean" \
-            $pass $inst_name [$source_driver getName] $source_distance [expr {$register_mean - $arrival}]]
+    puts [format "cts_post: pass %d %-40s from %-26s at %5.1f ps, %5.1f um, table %5.1f ps ahead" \
+            $pass $inst_name [$source_driver getName] $source_arrival $source_distance \
+            [expr {$register_mean - $arrival}]]
   }
 }
 puts [format "cts_post: register mean arrival at SS %.1f ps over %d clock pins" $register_mean $arrival_count]

@@ -30,6 +30,8 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 04   04_loop_slvt          detailed placement  +34.7    0         +18.7    --        --   8,589
 05   05_table_feed         global placement    -21.2    -216.3    +18.7    --        --   8,585
 05   05_table_feed         detailed placement  -0.6     -1.8      +18.7    --        --   8,589
+06   06_first_route        global route        +1.4     0         +4.5     0         --   8,975
+06   06_first_route        routed, sign-off    +19.8    0         +0.3     0         68   8,975
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The target for global placement is a setup WNS at SS of -45 ps or better.

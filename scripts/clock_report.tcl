@@ -116,7 +116,7 @@ foreach {label clock_name patterns} {
   s_axis     cfg_clk {s_axis_tdata* s_axis_tvalid s_axis_tlast}
   m_axis     cfg_clk {m_axis_tready}
 } {
-  set ends [all_fanout -flat -endpoints_only -from [get_ports $patterns]]
+  set ends [get_fanout -flat -endpoints_only -from [get_ports $patterns]]
   lappend groups [list "$label, capture" $clock_name [register_cells $ends]]
 }
 
@@ -127,7 +127,7 @@ foreach {label clock_name patterns} {
   s_axis     cfg_clk {s_axis_tready}
   m_axis     cfg_clk {m_axis_tdata* m_axis_tvalid m_axis_tlast}
 } {
-  set starts [all_fanin -flat -startpoints_only -to [get_ports $patterns]]
+  set starts [get_fanin -flat -startpoints_only -to [get_ports $patterns]]
   lappend groups [list "$label, launch" $clock_name [register_cells $starts]]
 }
 
