@@ -100,8 +100,12 @@ set acknowledge_start [get_cells {u_core_handshake.acknowledge*}]
 set result_start      [get_cells {u_core_control.result_*}]
 set core_reset_start  [get_cells {u_core_reset_stretch.rst*}]
 
+# Request and held command word, cfg_clk to clk, bounded to one clk period
 set_max_delay 904.22 -ignore_clock_latency -from [concat $request_start $command_start] -to [get_clocks clk]
+# Request and held command word, no hold check across the crossing
 set_false_path -hold -from [concat $request_start $command_start] -to [get_clocks clk]
 
+# Acknowledge, result word and core reset, clk to cfg_clk, bounded the same way
 set_max_delay 904.22 -ignore_clock_latency -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]
+# Acknowledge, result word and core reset, no hold check across the crossing
 set_false_path -hold -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]

@@ -7,11 +7,13 @@ Embarras-LIN runs
 =================
 
 Every run carried the full design through the repository's Makefile on
-ASAP7, with NUM_CORES = 8 and the outline fixed in run 01. Timing is setup
-and hold at SS (0.63 V, 100 C) from placement parasitics with ideal clocks,
-under constraints/func.sdc (5 % OCV, 10 % on the tables, 27 ps of setup and
-8 ps of hold uncertainty). No run has reached the clock tree or routing, so
-the overflow and DRC columns are empty.
+ASAP7, with NUM_CORES = 8 and the outline fixed in run 01. Up to detailed
+placement, timing is setup and hold at SS (0.63 V, 100 C) from placement
+parasitics with ideal clocks, under constraints/func.sdc (5 % OCV, 10 % on
+the tables, 27 ps of setup and 8 ps of hold uncertainty). From global route
+on it is the worst over SS and FF with the tree built, and the routed row
+gives the sign-off figures of the functional mode. The DRC column counts the
+markers of the kit's deck in sign-off.
 
 1. Runs
 =======

@@ -66,12 +66,6 @@ modes  = ["func"]
 reason = "each raw reset pin reaches only its two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "in test mode the reset pins bypass their synchronizers and are driven by the tester"
-
-[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_cfg_handshake.request*", "u_core_handshake.acknowledge*"]
 gated_by = ["u_core_reset_stretch.rst*", "u_cfg_reset_stretch.rst*"]
