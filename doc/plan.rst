@@ -300,6 +300,8 @@ placed netlist in Icarus.
 10. Status
 ==========
 
-RTL freeze has not been declared. The flow reaches detailed placement, and
-the clock trees, routing and the first whole sign-off run are in progress.
-The README gives the current figures and the open items.
+RTL freeze is declared at commit 4ee7335, after the first whole sign-off
+run on a routed database found no RTL fault. After freeze an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The outline of section 5 is frozen with the RTL. The README gives
+the current figures and the open items.

@@ -220,3 +220,37 @@ a cts_post.tcl that corrected the table clock source once instead of twice.
 Neither current version has been carried through routing. The shift mode was
 timed only by sign-off, because the flow reads constraints/func.sdc alone.
 Table timing rests on the typical-only table Liberty and is an estimate.
+
+7. Shift constraints and the recorded run
+=========================================
+
+In test mode ``rst_n`` reaches ``s_axis_tready`` through the synchronizer
+bypass, and the tester holds both resets inactive while the chains shift,
+so constraints/shift.sdc now holds them at 1 by case analysis. That removes
+the output setup and removal misses. The hold misses were the command
+crossing, which shift.sdc timed as a synchronous path because it relates the
+two shift clocks. In shift mode the crossing now keeps its bound of one clk
+period with no hold check, as in func.sdc, since the functional loads select
+scan data or are synchronizer stages outside the chains. The cfg_clk tree
+was left as it is.
+
+The whole sign-off then ran again on the same database with ``--record``
+(19 min on 8 threads) and wrote runs/signoff.csv. The shift figures before
+and after the change are given in the following table, at SS.
+
+=======================  ==========================  ==========================
+Item                     Before                      After
+=======================  ==========================  ==========================
+Output setup, shift      -571 ps (2 endpoints)       met
+Removal, shift           -34 ps (4 endpoints)        met
+Hold, shift              -109 ps (137 endpoints)     -58 ps (12 endpoints)
+Setup, shift             met                         +23.6 ps
+=======================  ==========================  ==========================
+
+The 12 hold misses left are the chain inputs, from ``scan_in`` to the first
+scan data pin of each chain, which have no port buffer in this database.
+The recorded run also failed crossings and exceptions on the configuration:
+the shift-mode crossing entry for the resets matched nothing once they were
+held by case analysis, and one comment stood above four exceptions. The entry
+is removed and each exception has its own reason. Both checks were run again
+afterwards on the same database (see runs/README.rst).

@@ -36,6 +36,11 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 06   06_first_route        routed, sign-off    +19.8    0         +0.3     0         68   8,975
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
+The routed row of run 06 is from its recorded sign-off run. After it,
+``signoff run --only crossings,exceptions`` on the same database with the
+corrected configuration passed both checks (crossings 7 of 7, exceptions 3
+of 3).
+
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed
 placement is shown in 05_table_feed.png (tables dark, halos orange, M8 and M9

@@ -12,47 +12,61 @@ register stages. It is hardened on ASAP7 as one flat block with eight 64x64
 1R1W table macros, and it is configured over a 32-bit AXI4-Stream pair on a
 separate 400 MHz clock.
 
-![Detailed placement, run 05](runs/05_table_feed.png)
+![Routed layout, run 06](runs/06_first_route.png)
 
-*Detailed placement of run 05 (tables dark, halos orange, M8 and M9 straps
-outlined, M5 pins blue, M7 transmit pins red).*
+*Routed layout of run 06 (M7 transmit bus in red across the middle third).*
 
 ## Targets and results
 
 The figures come from commit FIGURES_COMMIT and the runs named in the last
-column. The block is not signed off: no routed database has passed the
-`signoff` command yet.
+column. The block is not signed off. The whole `signoff` run on the routed
+database of run 06 ends SIGNOFF FAIL before the fixes listed under "open",
+and no routed database has yet been built with them.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C), 5 % OCV, 27 ps uncertainty | 904.22 ps, slack >= 0 | -0.6 ps after detailed placement, on one crossing bound (placement parasitics, ideal clocks) | runs/05_table_feed |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +18.7 ps at SS with ideal clocks; FF not yet timed | runs/05_table_feed |
-| Throughput | 8 samples per cycle | 8.000 | bench `workload`, sign-off function run |
+| Setup at SS (0.63 V, 100 C), 5 % OCV, 27 ps uncertainty, 904.22 ps | slack >= 0 | +19.8 ps (func), +23.6 ps (shift) | sign-off, runs/06_first_route |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | func +7.0 ps SS, +0.3 ps FF; shift -58.1 ps SS, -50.8 ps FF on 12 chain inputs | sign-off, runs/06_first_route |
+| Port budgets (360, 410, 450, 410 ps; 1.25 ns) | as specified | applied and met at every corner in func; in shift the chain inputs miss hold (row above) | sign-off `sdc`, `slack` |
+| Throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | Count in to sample out | at most 10 cycles | 4 | bench `workload` |
 | Transmit bus latency | exactly 2 cycles | 2 | bench `workload` |
-| SLVT share of cells | at most 25 % | 0 % (no SLVT cell needed) | runs/05_table_feed |
+| SLVT share of cells | at most 25 % | 0 % of 48,335 cells | scripts/check_vt.tcl on the routed database |
 | Starting utilization | 53 % | 52.87 % (317 rows) | runs/01_first_synthesis, scripts/check_floorplan.tcl |
 | Outline | 2:1 rectangle | 179.82 x 89.91 um die, 175.50 x 85.59 um core | runs/01_first_synthesis |
-| Static IR drop per rail, 3 mW per table | 3 % | 2.57 % VDD, 2.90 % VSS (flow estimate, activity 0.1; sign-off not run) | runs/05_table_feed |
-| Standard cells (estimate) | about 50,000 | 44,439 at synthesis, with `LMS_FRACTION_BITS` = 8, its largest value | runs/01_first_synthesis |
-| Table macros | eight 64x64 1R1W | eight `fakeregfile_64x64`, 1,872.6 um2 | runs/01_first_synthesis |
+| Static IR drop per rail, 3 mW per table | 3 % | 2.49 % (17.4 mV), at 97.4 mW | sign-off `ir`, `power` |
+| Standard cells (estimate) | about 50,000 | 44,450 at synthesis with `LMS_FRACTION_BITS` = 8, its largest value; 48,864 placed | sign-off `size`, `placement` |
+| Table macros | eight 64x64 1R1W | eight `fakeregfile_64x64`, 1,872.6 um2 | sign-off `goals` |
+| DRC, LVS | clean | 68 M6.W.2 markers; LVS clean | sign-off `drc`, `lvs` |
+
+The block is flat, so this level's timing is the flat timing. Paths through
+the tables rest on their typical-only Liberty and are estimates.
 
 ## What is closed and what is open
 
-Closed, by `signoff run signoff/embarras_lin.toml --only lock,design,bench,coverage,mutants`:
-the lock, the design description, all twelve bench runs, coverage (98.8 %
-of lines, 97.9 % of branches) and mutants (30 of 30, and 18 of 20 in
-control logic; the two survivors are explained in tb/README.rst). `make ci`
-passes from a clean clone (12 passed, 0 failed, about 25 minutes on 6
-cores). The flow reaches detailed
-placement with setup at SS within 1 ps of closure, and `--early` passes the
-constraints (sdc, constrained, exceptions) on the placed database. The scan
-shift simulation passes through all 16 chains of the placed netlist.
+Closed in the whole sign-off run of run 06: lock, design, bench (all
+twelve runs), coverage (98.8 % of lines, 97.9 % of branches), mutants (30 of
+30, and 18 of 20 in control logic; the two survivors are explained in
+tb/README.rst), gate-level simulation of both netlists, size, equivalence,
+RTL match, structure, crossings, placement, macros, grid, routing (no
+router marker), power, IR drop, LVS, corners, parasitics, clocks, sdc,
+constrained, exceptions and goals. The scan shift simulation passes through
+all 16 chains of the routed netlist, and the four-state check passes.
+`make ci` passes from a clean clone.
 
-Open: the clock trees, routing, GDS and every check that needs them
-(timing at both corners with extracted parasitics, power, IR drop, DRC, LVS,
-equivalence, gate-level simulation of the final netlist). Each stands in
-signoff/pending with its reason. RTL freeze has not been declared.
+Open, each in signoff/pending with its figure:
+
+- `slack`: hold in shift mode misses by up to 58 ps on 12 chain inputs,
+  whose ports have no buffer in the routed database.
+- `electrical`: `scan_en` reaches 7,901 pins unbuffered, and 24 scan ports
+  have no port buffer. flow/cts_pre.tcl now buffers both, but no routed
+  database has been built with it yet.
+- `drc`: 68 markers of M6.W.2 on the M8 strap rows, taken to be the M5 to M8
+  stacked vias of the grid.
+
+RTL freeze is declared at commit 4ee7335: the whole sign-off run found no
+RTL fault, coverage is above 90 % and runs in CI. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
