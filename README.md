@@ -18,10 +18,13 @@ separate 400 MHz clock.
 
 ## Targets and results
 
-The figures come from commit FIGURES_COMMIT and the runs named in the last
-column. The block is not signed off. The whole `signoff` run on the routed
-database of run 06 ends SIGNOFF FAIL before the fixes listed under "open",
-and no routed database has yet been built with them.
+The figures come from commit e1a093d (RTL, constraints and sign-off
+configuration) and the routed database of run 06, whose record names the
+hook versions it was built with, and from the runs named in the last
+column. The block is not signed off. The recorded `signoff` run on the
+routed database of run 06 ended SIGNOFF FAIL on two configuration faults
+(crossings, exceptions), which were fixed after it and pass when run again
+on the same database. Three checks stay open, as listed below.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
