@@ -148,6 +148,21 @@ requirement of the macro inputs. The ``cfg_clk`` tree is local to the
 configuration logic at the south centre. In ``shift`` mode both clocks run
 at 10 ns and every clock gate is opened by ``scan_en`` on its test enable.
 
+The table clock pins are taken off ``clk`` before the tree is built and hung
+on it afterwards, each on a buffer of its own, at the tree net whose arrival
+comes nearest 50 ps ahead of the register mean (flow/cts_pre.tcl and
+flow/cts_post.tcl). The routed figures of runs/06_first_route are given in
+the following table.
+
+=================================  ===========  ===========
+Figure                             SS           FF
+=================================  ===========  ===========
+``clk`` register mean arrival      251.5 ps     146.0 ps
+``clk`` skew, 7,675 registers      37.8 ps      37.6 ps
+``cfg_clk`` skew, 210 registers    9.6 ps       7.4 ps
+Table clock lead, mean (range)     46 (38-62)   29 (24-35)
+=================================  ===========  ===========
+
 4.2 Resets
 ----------
 
