@@ -18,7 +18,7 @@ set column_inset 1.08
 set cluster_pitch 0.192
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Local procedures
 # ----------------------------------------------------------------------------
 proc track_x {layer_name x} {
   set block [ord::get_db_block]

@@ -1155,7 +1155,7 @@ module embarras_lin_tb;
   endfunction
 
   // ==========================================================================
-  // Test helpers
+  // Test tasks
   // ==========================================================================
 
   task automatic core_cycles(int count);
