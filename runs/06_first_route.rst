@@ -254,3 +254,16 @@ the shift-mode crossing entry for the resets matched nothing once they were
 held by case analysis, and one comment stood above four exceptions. The entry
 is removed and each exception has its own reason. Both checks were run again
 afterwards on the same database (see runs/README.rst).
+
+A query of the routed database after the run traced the M6.W.2 markers.
+The grid's stacked vias from M5 to M8 leave M6 shapes as tall as their via
+arrays, 14 cuts high under the 1.6 um M8 straps::
+
+    tall M6 shapes: 1104
+      wire h=1.536 : 362
+      VIA56_14_1_114_114 h=1.536 : 362
+      via6_7_120_1600_14_1_114_114 h=1.514 : 362
+
+The stack must be limited to a via array whose M6 landing stays within
+640 nm, for example by a row limit on that ``add_pdn_connect`` in
+flow/pdn.tcl. That change has not been made or routed.

@@ -64,8 +64,8 @@ Open, each in signoff/pending with its figure:
 - `electrical`: `scan_en` reaches 7,901 pins unbuffered, and 24 scan ports
   have no port buffer. flow/cts_pre.tcl now buffers both, but no routed
   database has been built with it yet.
-- `drc`: 68 markers of M6.W.2 on the M8 strap rows, taken to be the M5 to M8
-  stacked vias of the grid.
+- `drc`: 68 markers of M6.W.2 on the M8 strap rows. The grid's stacked vias
+  from M5 to M8 leave M6 landings 1.5 um tall, against 640 nm.
 
 RTL freeze is declared at commit 4ee7335: the whole sign-off run found no
 RTL fault, coverage is above 90 % and runs in CI. A later RTL change needs a
