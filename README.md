@@ -62,9 +62,10 @@ done.
 Times on this machine (15 cores): `make signoff` from a clean checkout took
 77 min 20 s in run 11 (two detailed routes of about 21 min each, since the
 ECO's shift round added two buffers; sign-off run about 10 min). `make ci`
-from a clean clone took 8 min 49 s with nothing else running; in that
-measurement the model tests could not start, since pytest is installed by
-.ci/run and was missing on the machine, and they take under a second.
+from a clean clone of cfdfb59 took 9 min 10 s with nothing else running,
+all 13 steps passing (the flow to global placement 7 min 30 s at 6 threads,
+the sign-off function group 3 min 7 s at 7 jobs beside it; scripts/ci.sh
+pins both).
 `make views` and `make views-compare` on run 11's database took 4 min 10 s together at 4 threads; the views and the comparison are in doc/integration.rst.
 
 ## Targets and results
