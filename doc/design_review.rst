@@ -6,10 +6,11 @@
 Design review results
 =====================
 
-The review findings of the plan (DR-1 to DR-12) and a second set of cases
-worked through the plan and the requirements (SR-1 and SR-2) are listed
+The review findings of the plan (DR-1 to DR-12), a second set of cases
+worked through the plan and the requirements (SR-1 and SR-2) and the
+findings of the review of the saturation count ECO (ER-1 to ER-5) are listed
 below with their failing case, severity, fix and the test or run that covers
-each. Bench runs are named as in tb/README.rst (``+test=NAME``). Section 3
+each. Bench runs are named as in tb/README.rst (``+test=NAME``). Section 4
 gives the final state of every item.
 
 1. First review
@@ -66,7 +67,57 @@ SR-2   A late acknowledge from before a one-cycle       serious   The configurat
        with the wrong data.                                       command and both synchronizer delays.
 =====  ===============================================  ========  ===============================================  ==============================
 
-3. Final state
+3. Saturation count ECO
+=======================
+
+The saturation count ECO of release 1.2 (doc/plan.rst, section 11) changes
+the architecture, so its plan was reviewed in the same way, against the
+requirements and the interface specification as built. The findings are
+given in the following table.
+
+=====  ===============================================  ========  ===============================================  ==============================
+Item   Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ==============================
+ER-1   The plan routed only the touched nets on the     serious   The ECO edits the 1.1 database after its route   the ECO's sign-off run
+       routed 1.1 database. In run 08 this stopped the            ECO and before its last detailed route.          (routing, drc, lvs, grid, ir)
+       detailed router on the broken connectivity of              flow/supply_pins.tcl connects the supplies, and  from a clean checkout,
+       about 1,300 nets. A detailed route outside the             the flow's own detailed route, fill and GDS      runs/17_saturation_eco.rst
+       flow's own stage gave 11,744 DRC markers in run            stages finish. This adds one detailed route of
+       09, and cells added by a script that read the              about 40 minutes.
+       database had open supply pins, because it had
+       no connection rules.
+ER-2   Every free site of the final database holds a    serious   The ECO works on the database before fill. The   frozen check of
+       filler or decap cell. With every existing cell             ``[frozen]`` table excepts filler and decap      embarras_lin_saturation, logic
+       locked no new cell can be legalized, removing              cells with the reason, and the cells-added       cells added in
+       fill counts as removing cells of the frozen                target counts logic cells only.                  runs/17_saturation_eco.rst
+       design, and a refill adds 1,100 to 2,300 fill
+       cells against a cells-added target.
+ER-3   The plan called the count exact with no free     serious   The specification states that a sample whose     bench ``saturated`` (counts
+       order. A sample inside a preload window may                output is free may or may not count, and that    from a clear after the
+       read the old word, which clips, or the new one,            the count of a phase is defined only from a      preload), doc/interface.rst
+       which does not, so the count is N or N + 1. A              clear made after its segments are loaded         section 6 row 25
+       core reset keeps the tables, so samples on                 (interface 3.1).
+       segments never loaded may clip, and a count
+       read before a clear after the preload is
+       undefined.
+ER-4   The plan budgeted the crossing from its +29.4    minor     The 1.1 slack of the changed endpoints is read   changed endpoints' slack
+       ps in shift mode (``command_phase[0]`` to                  before the ECO and the new mux level added.      before and after in
+       ``result_data[16]``), but bit 16 comes from                They close with the flow's 10 ps setup margin    runs/17_saturation_eco.rst,
+       SEED and does not change. The changed endpoints            at global route, and the inserted logic is       slack check of
+       are ``result_data[15:0]`` and the clear of the             repaired before routing.                         embarras_lin_saturation
+       128 count bits. The worst functional path at SS
+       is +20.2 ps, and this crossing lost 11.5 ps
+       from global route to extraction in run 09.
+ER-5   CI ran only lock, design and bench of the ECO    minor     CI runs coverage and mutants of the ECO          CI coverage and mutants of
+       configuration, and a unit test does not count              configuration too. The bench reaches the hold    embarras_lin_saturation, bench
+       as a bench run, so a mutant that wraps the                 in one run (65,536 cycles with every phase       ``saturated_hold``
+       count at 65,535 survives and the hold branch is            clipping) if its measured time fits the budget.
+       never covered.                                             Otherwise a unit test covers it, and the
+                                                                  uncovered branch and the survivor are listed
+                                                                  with the measured reason.
+=====  ===============================================  ========  ===============================================  ==============================
+
+4. Final state
 ==============
 
 The state of every item in the following table is that of the release
@@ -101,4 +152,23 @@ DR-11  closed  scripts/check_floorplan.tcl, sign-off ``placement``
 DR-12  closed  bench ``hazards`` on the RTL and both netlists (``gatesim``)
 SR-1   closed  bench ``cfg_reset`` and ``resets``
 SR-2   closed  bench ``cfg_reset``
+=====  ======  ==================================================================
+
+The items of the ECO review stay open until the release run of 1.2. Each
+is given in the following table with the check of that run that is to cover
+it.
+
+=====  ======  ==================================================================
+Item   State   To be covered in the release run of 1.2 by
+=====  ======  ==================================================================
+ER-1   open    the ECO's sign-off run (routing, drc, lvs, grid, ir) from a clean
+               checkout, runs/17_saturation_eco.rst
+ER-2   open    frozen check of embarras_lin_saturation, logic cells added in
+               runs/17_saturation_eco.rst
+ER-3   open    bench ``saturated`` (counts from a clear after the preload),
+               doc/interface.rst section 6 row 25
+ER-4   open    changed endpoints' slack before and after in
+               runs/17_saturation_eco.rst, slack check of embarras_lin_saturation
+ER-5   open    CI coverage and mutants of embarras_lin_saturation, bench
+               ``saturated_hold``
 =====  ======  ==================================================================

@@ -195,6 +195,7 @@ Address  Name        Bits    Range             Function                     Read
 0x02     AMPLITUDE   [14:0]  0 to 32767        dither amplitude ``A``       ``t + 2``
 0x03     STEP        [3:0]   0 to 15           step shift ``k``             ``t + 7``
 0x04     SEED        [30:0]  1 to 2**31 - 1    LFSR seed and state          (2.4)
+0x05     SATURATED   [15:0]  write: 0 only     count of clipped samples     (3.1)
 =======  ==========  ======  ================  ===========================  ========
 
 The last column gives the cycle, relative to the sample's cycle ``t``, whose
@@ -202,14 +203,45 @@ register value the sample uses. The data word of a write is an unsigned
 32-bit value that must lie in the range. A read returns the value
 zero-extended. A read of SEED returns the value last written, or the reset
 seed, and not the running LFSR state. Every other address is refused with
-status RANGE.
+status RANGE. SATURATED exists from release 1.2 on. In release 1.0 and 1.1
+address 0x05 is refused with RANGE like any other unknown address.
 
 A core reset sets every phase to CONTROL = 1, DELAY = 8, AMPLITUDE = 0,
-STEP = 8 and SEED = ``0x1ACE0001 + p``.
+STEP = 8, SEED = ``0x1ACE0001 + p`` and SATURATED = 0.
 
 A write that succeeds holds its new value from its stamp cycle ``S`` on, so
 a sample uses the new value exactly when the cycle given in the last column
 is ``S`` or later.
+
+3.1 Saturation count
+--------------------
+
+SATURATED counts the clipped samples of its phase, so that the host can see
+overdrive at the converter input or a table that has run away. A valid
+sample is clipped when ``sat16`` of section 2.5 changed its value, that is
+when the sum before saturation lay above 32767 or below -32768. Every valid
+sample counts, whether its phase is frozen or adapting. A sample that is not
+valid (section 2.3) never counts.
+
+The value of SATURATED in cycle ``c`` is the number of clipped samples of
+cycles ``t <= c - 5`` since the last clear, and it holds at 65535. A read
+returns the value in its stamp cycle, zero-extended.
+
+A write of 0 clears the count. The register holds 0 in the write's stamp
+cycle ``S``, so the clear wins over the sample of cycle ``S - 5``, which is
+never counted, and the samples of cycles ``S - 4`` and later count. A write
+of any other value is refused with RANGE and changes nothing. A core reset
+clears every count, and a configuration reset changes none.
+
+The count is exact wherever the sample's output is exact. Two cases are
+free:
+
+* a sample that may read the old or the new word inside a preload window
+  (section 4.5) may or may not count
+* a core reset does not clear the tables, so a sample that reads a segment
+  not loaded since power-up has no defined output. The count of a phase is
+  defined only from a clear made after every segment that its samples read
+  has been loaded.
 
 4. Configuration packets
 ========================
@@ -337,7 +369,8 @@ free. A valid sample of its phase
 whose cycle ``t + 2`` falls inside the preload, from the cycle after the
 request's header was accepted up to the stamp, and whose segment is one of
 the preloaded segments, may read either the old or the new word: the order
-is free. Every other sample reads exactly as section 2.7 says.
+is free. Every other sample reads exactly as section 2.7 says. Such a
+sample may or may not count in SATURATED (section 3.1).
 
 5. Resets
 =========
@@ -490,6 +523,13 @@ Case  Requests                          Outcome                                 
 23    a response waiting on ``m_axis``  the block may hold ``s_axis_tready`` low until the    4.1       every run
       and the next request              response is taken, and the order of responses is
                                         kept
+24    a clear of SATURATED and the      the clear wins over the sample of cycle ``S - 5``,    3.1       saturated
+      clipped samples in flight         and the samples of cycles ``S - 4`` and later count             (clear_edge)
+25    a preload and the count of a      a sample whose output is free in the preload window   3.1, 4.5  saturated
+      sample that reads its segment     may or may not count, so counts are checked only                (preload)
+                                        from a clear after the preload
+26    a read of SATURATED and the       the read returns the count of the samples of cycles   3.1       saturated
+      count moving                      ``t <= S - 5`` since the last clear                             (moving_read)
 ====  ================================  ====================================================  ========  ========================
 
 7. Test mode

@@ -355,3 +355,120 @@ run on a routed database found no RTL fault. After freeze an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. The outline of section 5 is frozen with the RTL. The README gives
 the current figures and the open items.
+
+11. Saturation count ECO
+========================
+
+Release 1.2 adds the SATURATED register of each phase (doc/interface.rst,
+section 3.1) as a functional ECO on the 1.1 database. The pins, outline,
+power grid, clock tree and the placement of every existing cell stay as in
+1.1, so the chip's floorplan and its timing against the block's views do not
+reopen. The RTL, testbench, model, golden data and scripts of 1.1 stay as
+they are, and ``make`` still builds release 1.1. The figures of 1.2 are not
+yet run.
+
+11.1 Change
+-----------
+
+The ECO changes the four RTL units in the following table. It adds no port,
+no table word bit and no clock gate.
+
+================  ==========================================================
+Unit              Change
+================  ==========================================================
+lane_interpolate  clip flag registered beside ``sample``
+lane_registers    16-bit count that holds at 65535, its clear, entry 0x05 of
+                  the read mux
+lane              clip flag from the interpolation to the registers
+cfg_parser        address 0x05 accepted for read and write, write value 0
+                  only
+================  ==========================================================
+
+The new registers are 136 flip-flops: 8 clip flags and 8 x 16 count bits.
+They run on the ungated clock and are reset synchronously by the
+synchronized core reset, like every other core register. The core's 31-bit
+read data and the command handshake are unchanged.
+
+11.2 Budgets
+------------
+
+The budgets of the ECO are derived in the following table from the final
+database of run 16. A scan flip-flop (SDFHx1) takes 0.365 um2, and the
+34,107 logic gates of that database, buffers excluded, average 0.105 um2.
+Power and drop are estimates, because the table power rests on the
+typical-only table model.
+
+==========================  ==================================================  ====================
+Budget                      Basis                                               Value
+==========================  ==================================================  ====================
+New cells, estimate         136 flip-flops, the read mux entry, the increment   800 to 1,400
+                            and hold, the clear and the range check
+Logic cells added, target   twice the upper estimate, filler and decap cells    at most 2,800
+                            excluded
+New cell area, estimate     136 x 0.365 um2 + about 1,000 gates x 0.105 um2     about 150 um2
+Area at the target          136 x 0.365 um2 + 2,664 gates x 0.105 um2           about 330 um2
+Free sites of 1.1           filler (603.8 um2) and decap (5,096.3 um2) cells    5,700 um2
+                            of the final database
+Added power at TT           logic power of 1.1, 97.67 - 72.8 = 24.9 mW, scaled  0.74 mW (under 1 mW)
+                            by 1,400 / 46,869 cells
+Static drop, VDD            2.87 % x (97.67 + 1) / 97.67                        about 2.90 % of 3 %
+Setup, changed crossing     flow repair margin at global route, against the     10 ps at global
+                            11.5 ps lost to extraction in runs/09_release       route
+==========================  ==================================================  ====================
+
+The count's 16-bit increment and hold is a short path. The changed paths
+that matter are the crossings bounded by the one-period ``set_max_delay``:
+from the command word through the address decode and the wider read mux to
+``result_data[15:0]``, and through the write decode to the clear of the 128
+count bits. Their 1.1 slack at SS in both modes is read from the 1.1
+database before the change is made, and the delay of the sixth mux input is
+added to it. The inserted logic comes from synthesis without the sizing that
+the 1.1 repairs gave the old logic, so it is repaired before routing. The
+worst functional setup slack at SS is +20.2 ps in 1.1, and the ECO must not
+reduce it.
+
+11.3 Flow
+---------
+
+``make eco`` builds the ECO and ``make signoff`` builds it after release
+1.1. The ECO is made in these steps:
+
+1. The patches in eco/saturation/ (RTL, model, testbench and golden data)
+   are applied to a copy under build/eco/saturation/. The locked testbench
+   and golden data are never edited in place.
+2. The copy is synthesized with the frozen synthesis settings, register
+   names kept.
+3. Its netlist is compared with the frozen synthesized netlist register by
+   register. The new registers, and those whose next-state logic changed
+   (the read data and status paths, the register write decode and the range
+   check in the configuration domain), define the change.
+4. The changed logic is swapped in on the 1.1 database after its route ECO
+   and before its last detailed route, which holds every placed cell and no
+   fill. The cells that only the old logic of those registers uses are
+   removed, and the new logic is joined at the boundary by register, port
+   and macro pin names. Scan flip-flops drive from QN, so the boundary maps
+   the polarity.
+5. The new cells are placed in free sites next to their connections with
+   every existing cell locked, and only the new cells are legalized.
+6. The new flip-flops are hung on the nearest leaf of their lane's ungated
+   register tree and stitched into the 16 chains, which stay within one flop
+   of each other.
+7. flow/supply_pins.tcl connects the supplies of the new cells, setup and
+   hold are repaired on the new and changed paths, and the flow's own
+   detailed route, fill and GDS stages finish. This adds one detailed route
+   to ``make signoff``, about 40 minutes as in run 16.
+
+Routing only the touched nets of the routed database is avoided, because it
+stopped the detailed router on about 1,300 broken nets in
+runs/08_release_candidate.
+
+The sign-off configuration is signoff/embarras_lin_saturation.toml. It
+includes the locked limits unchanged and has a ``[frozen]`` table against
+the 1.1 final database. The table keeps the ports, pin shapes and order, the
+outline, the placement of every existing cell and the clock tree. Its
+exceptions, each with its reason, are the cells removed in step 4, the
+filler and decap cells, which are placed again around the new cells, and the
+new clock sinks. The supply straps on M8 and M9 are kept as layers, and the
+signal wires on M1 to M7 are routed again. The ECO's own targets are that no
+existing logic cell moves and that at most 2,800 logic cells are added. The
+release of the ECO database is 1.2.

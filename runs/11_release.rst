@@ -98,6 +98,9 @@ Cell area / table area            7,162.7 / 1,872.6 um2
 Utilization                       60.6 %
 Power at TT (tables)              97.6 mW (72.8 mW)
 Clock latency / skew, clk, SS     248.9 ps / 50.8 ps
+Throughput, bench ``workload``    8.000 samples per cycle
+Latency, count in to sample out   4 cycles
+Latency, transmit bus             2 cycles
 ================================  =====================================
 
 4. Clock report

@@ -22,7 +22,8 @@ cells), the four-state check (``FOURSTATE PASS: 400 cycles``) and the clock
 gate check (``CLOCK GATE PASS 5 runs``). The lock check is not applicable in
 a clone that has no locked limits beside it. The scan shift check's bad
 input still fails on this database and its chain file (``make
-check-scan-bad``: ``SCAN FAIL 266 misses``). This run is release 1.1.
+check-scan-bad``: ``SCAN FAIL 266 misses``). This run is release 1.1,
+and runs/signoff.csv holds the figures that it recorded.
 
 30b2bae is run 15's flow (5a0e88c) with the cap on the earliest register of
 a port register trunk lowered from 38 to 34 ps in the flow's estimate at SS
@@ -118,7 +119,8 @@ Port register window, SS (ps)  19.0             15.7             38.3
 The hold buffers came from four stages: the clock tree stage 1,075, the
 shift hold stage 217, global route 93, and the route ECO 10 (9 in its
 functional round, 1 in its shift round). The first routed database had
--3.1 ps of hold at FF in the ECO's estimate, so the ECO repaired it
+-3.1 ps of hold at FF on 9 endpoints in the ECO's estimate, so the ECO
+repaired them
 (``route_eco: func after fast ... hold 2.2 ps``) and the block was routed in
 detail twice. The hold at FF after extraction is +4.5 ps, so the recovery
 leaves 4.5 ps of margin there (+3.0 ps in 1.0).

@@ -64,16 +64,20 @@ ECO's estimate behind the setup miss, and tried the grid and ECO changes
 that the release run 11 carries. Run 11, ``make signoff`` from a clean
 checkout of 8e4f49b, ended SIGNOFF PASS with every own check passing.
 
-Runs 12 to 15 recover hold buffers. Run 12, a development build, stitched
+Runs 12 to 16 recover hold buffers at their causes in the clock tree stage
+(flow/cts_post.tcl), with the RTL, the minimum input delays of 0 and every
+budget of the constraints as in run 11. Run 12, a development build, stitched
 the chains again in clock tree order (1,822 hold buffers against 4,569), and
 the sign-off's equiv, rtl and gatesim failed until each chain kept its last
 flop. Run 13, a development build, gave the port registers clock trunks of
 their own ahead of the register mean (1,343) and failed the sign-off's port
 register window and clock pin slew. Run 14, ``make signoff`` from a clean
 checkout of c6539e7 with the chain order alone, ended SIGNOFF PASS with
-every own check passing and was first recorded as release 1.1 (1,823).
-Run 15, a clean checkout of a side branch with the trunks, compact leaves
-and a lead cap, reached 1,268 and missed the window by 1.2 ps. Run 16, ``make signoff``
+every own check passing and was first recorded as release 1.1 (1,823,
+documents commit 593752c). Run 15, a clean checkout of a side branch with
+the trunks, compact leaves and a cap on the earliest register, reached 1,268
+and missed the window by 1.2 ps. Its record also gives two clock tree trials made before it
+(1,716 to 1,796 hold buffers at that stage). Run 16, ``make signoff``
 from a clean checkout of 30b2bae, run 15's flow with the cap lowered to
 34 ps, ended SIGNOFF PASS with every own check passing, 1,395 hold buffers
 and a window of 38.3 ps, and replaces run 14 as release 1.1. Records 14, 15
@@ -93,3 +97,33 @@ scripts/check_placed.tcl and scripts/check_floorplan.tcl, and ``make place``
 continues to detailed placement. Results, logs and reports land under
 build/flow/, and ``make layout-png`` draws the picture. Run 03 used
 ``FLOW_VARIANT=no_slvt`` with the SLVT cells added to the dont-use list.
+
+3. Machine times
+================
+
+The machine has 15 cores, at times used by two runs at once. The time of each
+``make signoff`` is given in section 1 of its run record, and it varies with
+the load. The two detailed routes of run 16, alone on the machine, took
+longer than the whole of run 14, which ran beside run 15. A rebuild of
+ce483b7 (not a recorded run) took 83 min 54 s with two detailed routes.
+
+The times of the other commands are given in the following table.
+
+========================  ======================  ===========  ========================================
+Command                   Checkout                Time         Conditions
+========================  ======================  ===========  ========================================
+``make ci``               clean clone of 95fa042  14 min 58 s  through .ci/run with an empty HOME,
+                                                               alone on the machine, scripts/ci.sh's
+                                                               pinned 6 flow threads and 7 function
+                                                               jobs, 14 steps passing, flow step 717 s
+``make ci``               clean clone of 0bc613c  10 min 5 s   flow at 4 threads and function checks
+                                                               at 3 jobs, beside a flow build
+platform CI               landing of 1.0          536 s        --
+``make views``            run 16's database       6 min 55 s   with ``make views-compare``, 4
+                                                               threads, beside the hold buffer
+                                                               breakdown and the pictures
+========================  ======================  ===========  ========================================
+
+The flow step of ``make ci`` runs synthesis to global placement, which
+release 1.1 does not change. CI takes near 10 minutes on a faster machine
+and 15 on this one.
