@@ -108,3 +108,4 @@ clean-flow:
 -include flow/backend_targets.mk
 -include flow/views.mk
 -include flow/checks_bad.mk
+-include eco/saturation/eco.mk

@@ -2,7 +2,7 @@
 # backend_targets.mk : clock tree to GDS, clock report, sign-off
 # ============================================================================
 
-.PHONY: cts shift-hold route final clock-report scan-shift signoff signoff-run signoff-checks check-vt-final fourstate
+.PHONY: cts shift-hold route final clock-report scan-shift signoff-base signoff-run signoff-checks check-vt-final fourstate
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -100,9 +100,10 @@ scan-shift:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Builds whatever is missing up to the GDS, then runs every check even when
-# an earlier one fails. The target fails if any of them did.
-signoff: final
+# Release 1.1 alone: builds whatever is missing up to the GDS, then runs
+# every check even when an earlier one fails. The target fails if any of
+# them did. `make signoff` (eco/saturation/eco.mk) runs it and the ECO's.
+signoff-base: final
 	$(MAKE) --no-print-directory -k signoff-checks
 
 signoff-checks: signoff-run scan-shift clock-report check-floorplan check-vt-final fourstate clock-gate

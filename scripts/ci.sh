@@ -51,9 +51,10 @@ report() {
 # A signoff run passes here only on its own verdict line: PARTIAL, OPEN or
 # PASS with exit 0. A crash or a missing line fails.
 signoff_step() {
-  local jobs=$1
-  shift
-  signoff run signoff/embarras_lin.toml -j "$jobs" "$@"
+  local config=$1
+  local jobs=$2
+  shift 2
+  signoff run "signoff/$config.toml" -j "$jobs" "$@"
   local status=$?
   [ $status -eq 0 ] || return $status
 }
@@ -103,10 +104,19 @@ small_lane=$!
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants, then clock gates
 # ----------------------------------------------------------------------------
-function_steps="signoff_function clock_gate"
+# The saturation count ECO follows on the same cores, on its patched copy.
+function_steps="signoff_function clock_gate eco_source model_tests_saturation signoff_function_saturation clock_gate_saturation fourstate_saturation"
 (
-  run_step signoff_function signoff_step "$signoff_jobs" --only lock,design,bench,coverage,mutants --out "$out/function"
+  run_step signoff_function signoff_step embarras_lin "$signoff_jobs" --only lock,design,bench,coverage,mutants --out "$out/function"
   run_step clock_gate bash tests/clock_gate/run.sh
+  run_step eco_source make --no-print-directory eco-source PYTHON_EXE=python3
+  run_step model_tests_saturation bash -c "cd build/eco/saturation && python3 -m pytest -q model"
+  run_step signoff_function_saturation signoff_step embarras_lin_saturation "$signoff_jobs" \
+    --only lock,design,bench,coverage,mutants --out "$out/function_saturation"
+  run_step clock_gate_saturation env DESIGN_JSON=eco/saturation/design.json \
+    CLOCK_GATE_WORK="$PWD/build/clock_gate/saturation" bash tests/clock_gate/run.sh
+  run_step fourstate_saturation env DESIGN_JSON=eco/saturation/design.json \
+    FOURSTATE_WORK="$PWD/build/fourstate/saturation" bash tests/fourstate/run.sh
 ) &
 function_lane=$!
 
@@ -118,7 +128,7 @@ function_lane=$!
 flow_steps="flow signoff_early scan_shift checks_fail_once"
 (
   run_step flow make flow-ci NUM_CORES="$flow_cores"
-  run_step signoff_early signoff_step "$early_jobs" --early "$results/3_3_place_gp.odb" --out "$out/early" &
+  run_step signoff_early signoff_step embarras_lin "$early_jobs" --early "$results/3_3_place_gp.odb" --out "$out/early" &
   run_step scan_shift bash tests/scan/run.sh "$results/3_3_place_gp.odb" "$results/scan_chains.txt" &
   run_step checks_fail_once make --no-print-directory -k -j "$fail_once_jobs" checks-fail-once-placed \
     NUM_CORES=1 VT_ODB="$PWD/$results/3_3_place_gp.odb" &

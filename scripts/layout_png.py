@@ -15,10 +15,14 @@ odb_file, png_file = sys.argv[1], sys.argv[2]
 
 # With "groups" as third argument, cells are coloured by lane and the
 # transmit ranks stand out. With "hold", hold buffers and the port register
-# clock tree stand out. Both leave physical-only cells out.
+# clock tree stand out. With "eco" and a file of cell names as fourth
+# argument, every cell that the file does not name stands out. All three
+# leave physical-only cells out.
 mode = sys.argv[3] if len(sys.argv) > 3 else ""
 groups = mode == "groups"
 hold = mode == "hold"
+eco = mode == "eco"
+known_file = sys.argv[4] if eco else ""
 
 # ----------------------------------------------------------------------------
 # Boxes from the database
@@ -28,6 +32,14 @@ DUMP = r"""
 read_db {odb}
 set block [ord::get_db_block]
 set out [open {boxes} w]
+set known [dict create]
+if {{eco}} {
+  set names [open {known}]
+  while {[gets $names name] >= 0} {
+    dict set known $name 1
+  }
+  close $names
+}
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
@@ -36,10 +48,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {!{groups} && !{hold}} {
+  } elseif {!{groups} && !{hold} && !{eco}} {
     set kind cell
   } elseif {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
     continue
+  } elseif {{eco}} {
+    set kind [expr {[dict exists $known $name] ? "cell" : "new"}]
   } elseif {{hold} && [regexp {^hold[0-9]+$} $name]} {
     set kind hold
   } elseif {{hold} && [string match port_clock_* $name]} {
@@ -88,7 +102,9 @@ script = os.path.join(work, "dump.tcl")
 with open(script, "w") as handle:
     handle.write(DUMP.replace("{odb}", odb_file).replace("{boxes}", boxes_file)
                  .replace("{groups}", "1" if groups else "0")
-                 .replace("{hold}", "1" if hold else "0"))
+                 .replace("{hold}", "1" if hold else "0")
+                 .replace("{eco}", "1" if eco else "0")
+                 .replace("{known}", known_file))
 subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
                check=True, stdout=subprocess.DEVNULL)
 
@@ -98,12 +114,13 @@ subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
 # Drawn bottom to top: kind, fill colour, dither pattern (0 solid, 1 hollow).
 STYLE = [
     ("die",   0x606060, 1),
-    ("cell",  0xd4d4d4 if groups or hold else 0xa8a8a8, 0),
+    ("cell",  0xd4d4d4 if groups or hold or eco else 0xa8a8a8, 0),
     ("lane0", 0x8fb8de, 0),
     ("lane1", 0x9fcf8a, 0),
     ("tx",    0xe8906a, 0),
     ("hold",  0xd02020, 0),
     ("portclock", 0x2040d0, 0),
+    ("new",   0xd02020, 0),
     ("strip", 0xffa000, 2),
     ("halo",  0xffd080, 0),
     ("macro", 0x283040, 0),

@@ -40,9 +40,12 @@ done
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-sources=$(cd "$repo" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  || fail "no file list in design.json"
-bench="tb/models/fakeregfile_64x64.sv tb/embarras_lin_ref_pkg.sv tb/embarras_lin_tb.sv"
+# DESIGN_JSON names another design file, such as an ECO's patched copy.
+design=${DESIGN_JSON:-design.json}
+sources=$(cd "$repo" && python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") \
+  || fail "no file list in $design"
+bench="tb/models/fakeregfile_64x64.sv "$(cd "$repo" && python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))") \
+  || fail "no bench files in $design"
 for file in $sources $bench tests/clock_gate/clock_gate_check.sv; do
   [[ -f $repo/$file ]] || fail "missing $file"
 done

@@ -23,7 +23,9 @@ if [ "${1:-}" = "--no-reset" ]; then
 fi
 mkdir -p "$build"
 
-sources=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))")
+# DESIGN_JSON names another design file, such as an ECO's patched copy.
+design=${DESIGN_JSON:-design.json}
+sources=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 cd "$root"
 iverilog -g2012 -o "$build/fourstate.vvp" -s fourstate_tb \

@@ -1,0 +1,267 @@
+# ============================================================================
+# eco.mk : saturation count ECO on the release 1.1 database
+# ============================================================================
+
+ECO_NAME     := saturation
+ECO_DIR      := build/eco/$(ECO_NAME)
+ECO_RESULTS   = $(WORK_HOME)/results/asap7/embarras_lin/$(ECO_NAME)
+ECO_LOGS      = $(WORK_HOME)/logs/asap7/embarras_lin/$(ECO_NAME)
+ECO_PATCHES  := $(wildcard eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/model.patch eco/$(ECO_NAME)/tb.patch)
+
+ORFS_ECO      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/eco/$(ECO_NAME)/config.mk WORK_HOME=$(WORK_HOME) \
+                FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_NAME) \
+                DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: eco-source eco-synth base FORCE
+
+# ----------------------------------------------------------------------------
+# Release 1.1 database, reused while its inputs are unchanged
+# ----------------------------------------------------------------------------
+# The stamp holds a hash of the RTL, the constraints and the flow's scripts
+# and settings. It is rewritten only when that hash changes, so the ECO
+# stages below follow the content of those files and not their dates, and a
+# checkout made afresh over a kept build/ folder does not rebuild 1.1. The
+# make files are left out, so that a new target does not rebuild 1.1: after
+# a change to a recipe of the 1.1 stages, run `make clean-flow` first.
+BASE_STAMP   := build/flow/base_inputs.sha256
+BASE_INPUTS   = rtl constraints $(wildcard flow/*.tcl) flow/config.mk flow/backend.mk
+
+$(BASE_STAMP): FORCE
+	@hash=$$(find $(BASE_INPUTS) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64); \
+	if [ -s $(RESULTS)/6_final.odb ] && [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
+	  echo "base: release 1.1 database reused, inputs $$hash"; \
+	else \
+	  echo "base: inputs $$hash differ from the stamp, release 1.1 is built"; \
+	  $(MAKE) --no-print-directory final && echo $$hash > $@; \
+	fi
+
+base: $(BASE_STAMP)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# The copy is made afresh in a scratch folder and synchronized by content,
+# so a file keeps its date unless the patches change it, and the flow does
+# not synthesize again for nothing.
+eco-source:
+	rm -rf $(ECO_DIR).new
+	mkdir -p $(ECO_DIR).new
+	cp -r rtl tb model tests $(ECO_DIR).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR).new < $$patch || exit 1; done
+	cd $(ECO_DIR).new && $(PYTHON_EXE) model/make_cases.py --out tests/cases > /dev/null
+	mkdir -p $(ECO_DIR)
+	rsync -rc --delete --exclude '*.orig' $(ECO_DIR).new/ $(ECO_DIR)/
+	rm -rf $(ECO_DIR).new
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy, with the frozen settings
+# ----------------------------------------------------------------------------
+eco-synth: eco-source
+	$(ORFS_ECO) synth
+
+# ----------------------------------------------------------------------------
+# Netlist comparison and edit list
+# ----------------------------------------------------------------------------
+ECO_WORK      := build/eco/$(ECO_NAME)_layout
+BASE_RESULTS   = $(WORK_HOME)/results/asap7/embarras_lin/base
+ECO_LIBERTY    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(ECO_VT)_SS_*.lib*
+DUMP_NETLIST   = openroad -no_init -exit eco/$(ECO_NAME)/dump_netlist.tcl
+
+.PHONY: eco eco-diff eco-edit eco-repair eco-route
+
+$(ECO_WORK)/old_synth.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
+	mkdir -p $(ECO_WORK)
+	DUMP_ODB=$(BASE_RESULTS)/1_synth.odb DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/old_synth.log
+
+$(ECO_WORK)/new_synth.txt: $(ECO_RESULTS)/1_synth.odb eco/$(ECO_NAME)/dump_netlist.tcl
+	mkdir -p $(ECO_WORK)
+	DUMP_ODB=$< DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/new_synth.log
+
+$(ECO_WORK)/base.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
+	mkdir -p $(ECO_WORK)
+	DUMP_ODB=$(BASE_RESULTS)/5_1_grt_eco.odb DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/base.log
+
+$(ECO_WORK)/edits.tcl: $(ECO_WORK)/old_synth.txt $(ECO_WORK)/new_synth.txt $(ECO_WORK)/base.txt eco/$(ECO_NAME)/eco_diff.py
+	$(PYTHON_EXE) eco/$(ECO_NAME)/eco_diff.py --old $(ECO_WORK)/old_synth.txt --new $(ECO_WORK)/new_synth.txt \
+	  --base $(ECO_WORK)/base.txt --work $(ECO_WORK) \
+	  --liberty $(foreach ECO_VT,LVT RVT SLVT,"$(ECO_LIBERTY)") \
+	  --edits $(ECO_WORK)/edits.json --tcl $@ --report $(ECO_WORK)/diff.txt
+
+eco-diff: eco-synth
+	$(MAKE) --no-print-directory $(ECO_WORK)/edits.tcl
+
+# ----------------------------------------------------------------------------
+# Edit, repair and route on the 1.1 database
+# ----------------------------------------------------------------------------
+# The edit starts from the 1.1 database after its route ECO and before its
+# last detailed route, which has every cell placed and no fill.
+ECO_EDIT_ODB   = $(ECO_RESULTS)/5_1_grt_edit.odb
+SAT_SPEF       = $(ECO_WORK)/base_untouched.spef
+
+$(ECO_EDIT_ODB): $(ECO_WORK)/edits.tcl $(BASE_STAMP) eco/$(ECO_NAME)/eco_edit.tcl
+	cp $(BASE_RESULTS)/5_1_grt_eco.odb $(ECO_RESULTS)/5_1_grt_base.odb
+	ECO_IN=5_1_grt_base.odb ECO_OUT=5_1_grt_edit.odb ECO_EDITS=$(CURDIR)/$(ECO_WORK)/edits.tcl \
+	  ECO_CHAINS_IN=$(BASE_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
+	  ECO_TOUCHED_NETS=$(CURDIR)/$(ECO_WORK)/touched_nets.txt ECO_FROZEN_CELLS=$(CURDIR)/$(ECO_WORK)/frozen_cells.txt \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/eco_edit.tcl RUN_LOG_NAME_STEM=5_1_eco_edit
+	test -s $@
+
+eco-edit: eco-diff
+	$(MAKE) --no-print-directory $(ECO_EDIT_ODB)
+
+$(SAT_SPEF): $(ECO_EDIT_ODB) eco/$(ECO_NAME)/spef_filter.py eco/$(ECO_NAME)/touched_nets.py
+	DUMP_ODB=$(ECO_EDIT_ODB) DUMP_OUT=$(ECO_WORK)/edit.txt $(DUMP_NETLIST) > $(ECO_WORK)/edit.log
+	$(PYTHON_EXE) eco/$(ECO_NAME)/touched_nets.py $(ECO_WORK)/base.txt $(ECO_WORK)/edit.txt $(ECO_WORK)/touched_edit.txt
+	$(PYTHON_EXE) eco/$(ECO_NAME)/spef_filter.py $(BASE_RESULTS)/6_final.spef $(ECO_WORK)/touched_edit.txt $@
+
+# Endpoints whose slack the repair reports before and after
+ECO_ENDPOINTS  = u_core_control.result_data*/D g_lane*.u_registers.saturated*/D u_cfg_parser.st*_q*/D
+ECO_REPAIR_RUN = ECO_FROZEN_CELLS=$(CURDIR)/$(ECO_WORK)/frozen_cells.txt \
+                 ECO_ENDPOINTS="$(ECO_ENDPOINTS)" \
+                 $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/eco_repair.tcl
+
+$(ECO_RESULTS)/5_1_grt_repair_func.odb: $(SAT_SPEF) eco/$(ECO_NAME)/eco_repair.tcl constraints/func.sdc
+	ECO_MODE=func ECO_SDC_FILE=$(CURDIR)/constraints/func.sdc ECO_IN=5_1_grt_edit.odb ECO_SPEF=$(CURDIR)/$(SAT_SPEF) \
+	  ECO_OUT=5_1_grt_repair_func.odb $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_repair_func
+	test -s $@
+
+# The shift session takes the parasitics without every net that the edit or
+# the functional repair changed.
+$(ECO_WORK)/repair_func.spef: $(ECO_RESULTS)/5_1_grt_repair_func.odb eco/$(ECO_NAME)/touched_nets.py
+	DUMP_ODB=$< DUMP_OUT=$(ECO_WORK)/repair_func.txt $(DUMP_NETLIST) > $(ECO_WORK)/repair_func.log
+	$(PYTHON_EXE) eco/$(ECO_NAME)/touched_nets.py $(ECO_WORK)/base.txt $(ECO_WORK)/repair_func.txt $(ECO_WORK)/touched_repair_func.txt
+	$(PYTHON_EXE) eco/$(ECO_NAME)/spef_filter.py $(BASE_RESULTS)/6_final.spef $(ECO_WORK)/touched_repair_func.txt $@
+
+$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/5_1_grt_repair_func.odb $(ECO_WORK)/repair_func.spef eco/$(ECO_NAME)/eco_repair.tcl constraints/shift.sdc
+	ECO_MODE=shift ECO_SDC_FILE=$(CURDIR)/constraints/shift.sdc ECO_IN=5_1_grt_repair_func.odb \
+	  ECO_SPEF=$(CURDIR)/$(ECO_WORK)/repair_func.spef ECO_OUT=5_1_grt.odb $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_repair_shift
+	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	test -s $@
+
+eco-repair: eco-edit
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_1_grt.odb
+
+# The flow's own detailed route, fill, final report and GDS
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_1_grt.odb
+	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ECO) do-finish
+	$(ORFS_ECO) do-gds
+	test -s $@
+
+eco-route: eco-repair
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+eco: eco-route
+
+# ----------------------------------------------------------------------------
+# Slack of the changed endpoints, 1.1 and ECO, with extracted parasitics
+# ----------------------------------------------------------------------------
+SLACK_GROUPS   = result_data[15:0] u_core_control.result_data*/D 15 \
+                 lane_registers g_lane*.u_registers.*/D -1 \
+                 cfg_parser u_cfg_parser.*/D -1
+SLACK_RUN      = SLACK_GROUPS="$(SLACK_GROUPS)"
+
+.PHONY: eco-slack-before eco-slack-after
+
+eco-slack-before: $(BASE_STAMP)
+	for mode in func shift; do \
+	  SLACK_MODE=$$mode SLACK_SDC_FILE=$(CURDIR)/constraints/$$mode.sdc SLACK_ODB=6_final.odb \
+	    SLACK_SPEF=$(BASE_RESULTS)/6_final.spef $(SLACK_RUN) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/endpoint_slack.tcl RUN_LOG_NAME_STEM=eco_slack_before_$$mode || exit 1; \
+	done
+
+eco-slack-after:
+	for mode in func shift; do \
+	  SLACK_MODE=$$mode SLACK_SDC_FILE=$(CURDIR)/constraints/$$mode.sdc SLACK_ODB=6_final.odb \
+	    SLACK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    SLACK_GROUPS="$(SLACK_GROUPS) saturated g_lane*.u_registers.saturated*/D -1" \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/endpoint_slack.tcl RUN_LOG_NAME_STEM=eco_slack_after_$$mode || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO database
+# ----------------------------------------------------------------------------
+ECO_ODB        = $(ECO_RESULTS)/6_final.odb
+ECO_DESIGN     = eco/$(ECO_NAME)/design.json
+# Logic cells added: at most twice the upper estimate of 1,400
+ECO_MAX_ADDED  = 2800
+
+.PHONY: signoff eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
+        eco-check-vt eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except
+
+eco-signoff-checks: eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan eco-check-vt \
+                    eco-fourstate eco-clock-gate eco-cells
+
+eco-signoff-run:
+	signoff run signoff/embarras_lin_saturation.toml -j $(NUM_CORES) --record
+
+eco-scan-shift:
+	SCAN_WORK=$(CURDIR)/build/scan/$(ECO_NAME) FLOW_HOME=$(FLOW_HOME) \
+	  tests/scan/run.sh $(ECO_ODB) $(ECO_RESULTS)/scan_chains.txt
+
+eco-clock-report:
+	CLOCK_REPORT_CORNER=slow $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow
+	CLOCK_REPORT_CORNER=fast $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast
+
+eco-check-floorplan:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan ODB_FILE=$(ECO_ODB)
+
+eco-check-vt:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt ODB_FILE=$(ECO_ODB)
+
+eco-fourstate:
+	DESIGN_JSON=$(ECO_DESIGN) FOURSTATE_WORK=$(CURDIR)/build/fourstate/$(ECO_NAME) FLOW_HOME=$(FLOW_HOME) \
+	  tests/fourstate/run.sh
+
+eco-clock-gate:
+	DESIGN_JSON=$(ECO_DESIGN) CLOCK_GATE_WORK=$(CURDIR)/build/clock_gate/$(ECO_NAME) FLOW_HOME=$(FLOW_HOME) \
+	  tests/clock_gate/run.sh
+
+# No 1.1 logic cell moved or gone but the listed ones, and the logic cells
+# added within the limit; the bad input moves one cell by a site.
+$(ECO_WORK)/base_final.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
+	DUMP_ODB=$(BASE_RESULTS)/6_final.odb DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/base_final.log
+
+$(ECO_WORK)/eco_final.txt: $(ECO_ODB) eco/$(ECO_NAME)/dump_netlist.tcl
+	DUMP_ODB=$(ECO_ODB) DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/eco_final.log
+
+ECO_CELLS_RUN = $(PYTHON_EXE) eco/$(ECO_NAME)/check_cells.py $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt \
+                $(ECO_WORK)/diff.txt --max-added $(ECO_MAX_ADDED)
+
+eco-cells: $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt
+	$(ECO_CELLS_RUN)
+
+eco-cells-bad: $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt
+	@$(call expect_failure,eco_cells,$(ECO_CELLS_RUN) --bad,moved by one site,ECO CELLS FAIL)
+
+# The removed cells that the [frozen] table lists are the edit's
+eco-except: $(ECO_WORK)/edits.tcl
+	grep '^removed ' $(ECO_WORK)/diff.txt | awk '{print $$2}' | sort > $(ECO_WORK)/removed.txt
+	grep -o "'[^']*'" signoff/embarras_lin_saturation.toml | tr -d "'" | sort > $(ECO_WORK)/excepted.txt
+	comm -23 $(ECO_WORK)/removed.txt $(ECO_WORK)/excepted.txt > $(ECO_WORK)/unlisted.txt
+	@if [ -s $(ECO_WORK)/unlisted.txt ]; then \
+	  echo "eco-except: $$(wc -l < $(ECO_WORK)/unlisted.txt) removed cells are not in the [frozen] exceptions"; exit 1; \
+	fi
+	@echo "eco-except: the $$(wc -l < $(ECO_WORK)/removed.txt) removed cells are all listed"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off: release 1.1, then the ECO
+# ----------------------------------------------------------------------------
+# Every check of both runs even when an earlier one fails; the target fails
+# if any of them did.
+signoff: $(BASE_STAMP)
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	if $(MAKE) --no-print-directory eco eco-except; then \
+	  $(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
+
+# Picture of the ECO database, the cells that 1.1 lacks in red
+eco-png:
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO_ODB) $(PICTURE) eco $(ECO_WORK)/frozen_cells.txt

@@ -1,0 +1,545 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_diff.py : functional patch from the patched synthesized netlist
+# ============================================================================
+"""Find the endpoints whose logic the patch changes and write the edits that
+carry the patched logic into the layout database.
+
+Every net of the patched synthesized netlist and of the database gets a
+signature from a bit-parallel simulation, in which each register output,
+macro output and input port carries the same random word in both. Scan
+enable and scan mode are 0. An endpoint (a register or macro data pin, a
+clock gate enable or an output port) has changed when its signature differs.
+The new logic of a changed endpoint reuses every database net of equal (or
+inverted) signature and is copied from the patched netlist for the rest.
+Database cells that no endpoint reads any more are removed.
+
+A signature match is not a proof. The sign-off's equivalence check proves
+the result against the patched netlist."""
+
+import argparse
+import collections
+import glob
+import gzip
+import hashlib
+import io
+import json
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG)")
+CLOCK_PINS = {"CLK", "clk"}
+WORDS = 8192
+MASK = (1 << WORDS) - 1
+TEST_INPUTS = {"scan_en": 0, "scan_mode": 0}
+
+
+# ----------------------------------------------------------------------------
+# Cell functions from Liberty
+# ----------------------------------------------------------------------------
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cell = None
+            pin = None
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+# ----------------------------------------------------------------------------
+# Netlist dump of dump_netlist.tcl
+# ----------------------------------------------------------------------------
+class Netlist:
+    def __init__(self, path):
+        self.masters = {}
+        self.types = {}
+        self.places = {}
+        self.pins = collections.defaultdict(dict)
+        self.ports = {}
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields[0] == "I":
+                    name = fields[1]
+                    self.masters[name] = fields[2]
+                    self.types[name] = fields[3]
+                    self.places[name] = (int(fields[4]), int(fields[5]), fields[6])
+                elif fields[0] == "P":
+                    self.pins[fields[1]][fields[2]] = (fields[3], fields[4])
+                elif fields[0] == "B":
+                    self.ports[fields[1]] = (fields[2], fields[3])
+        self.index()
+
+    def index(self):
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for inst, pins in self.pins.items():
+            for pin, (direction, net) in pins.items():
+                if net == "-":
+                    continue
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+        for port, (direction, net) in self.ports.items():
+            if net == "-":
+                continue
+            if direction == "INPUT":
+                self.driver[net] = ("PORT", port)
+            else:
+                self.loads[net].append(("PORT", port))
+
+    def rename(self, old_name, new_name):
+        for table in (self.masters, self.types, self.places, self.pins):
+            table[new_name] = table.pop(old_name)
+        self.index()
+
+    def is_sequential(self, inst):
+        return self.types[inst] == "BLOCK" or bool(SEQUENTIAL.match(self.masters[inst]))
+
+    def endpoints(self):
+        """Data pins of registers, macros and clock gates, and output ports."""
+        result = {}
+        for inst, pins in self.pins.items():
+            if not self.is_sequential(inst):
+                continue
+            for pin, (direction, net) in pins.items():
+                if direction == "INPUT" and pin not in CLOCK_PINS and pin not in ("SI", "SE"):
+                    result[(inst, pin)] = net
+        for port, (direction, net) in self.ports.items():
+            if direction == "OUTPUT" and not port.startswith("scan_out"):
+                result[("PORT", port)] = net
+        return result
+
+
+def random_word(*name):
+    seed = hashlib.sha256("/".join(name).encode()).digest()
+    generator = __import__("random").Random(seed)
+    # Words of mixed density, so that wide compares with all bits 0 or 1
+    # are seen too.
+    word = 0
+    chunk = WORDS // 8
+    for index, density in enumerate((0.5, 0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98)):
+        bits = 0
+        for bit in range(chunk):
+            if generator.random() < density:
+                bits |= 1 << bit
+        word |= bits << (index * chunk)
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Signatures
+# ----------------------------------------------------------------------------
+class Signatures:
+    def __init__(self, netlist, functions, sources):
+        self.netlist = netlist
+        self.functions = functions
+        self.sources = sources
+        self.values = {}
+
+    def source(self, *name):
+        if name not in self.sources:
+            self.sources[name] = random_word(*name)
+        return self.sources[name]
+
+    def of(self, net):
+        if net == "-":
+            return 0
+        stack = [net]
+        values = self.values
+        netlist = self.netlist
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                values[current] = 0
+                stack.pop()
+                continue
+            if driver[0] == "PORT":
+                port = re.sub(r"\[.*", "", driver[1])
+                values[current] = 0 if port in TEST_INPUTS else self.source("port", driver[1])
+                stack.pop()
+                continue
+            inst, pin = driver
+            if netlist.is_sequential(inst):
+                values[current] = self.source("register", inst, pin)
+                stack.pop()
+                continue
+            inputs = {p: n for p, (d, n) in netlist.pins[inst].items() if d == "INPUT"}
+            missing = [n for n in inputs.values() if n != "-" and n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = self.functions.get(netlist.masters[inst], {}).get(pin)
+            if function is None:
+                raise SystemExit(f"eco_diff: no function for {netlist.masters[inst]} pin {pin}")
+            scope = {p: values.get(n, 0) if n != "-" else 0 for p, n in inputs.items()}
+            if function in ("0", "1"):
+                values[current] = MASK if function == "1" else 0
+            else:
+                values[current] = eval(function, {}, scope) & MASK
+            stack.pop()
+        return values[net]
+
+
+
+# ----------------------------------------------------------------------------
+# Equivalence of the two synthesized netlists, endpoint by endpoint
+# ----------------------------------------------------------------------------
+def cover(function, inputs):
+    """BLIF cover of a sum of products over the named inputs."""
+    if function in ("0", "1"):
+        return ["1"] if function == "1" else []
+    rows = []
+    for term in function.split("|"):
+        literals = term.replace("(", "").replace(")", "").split("&")
+        row = ["-"] * len(inputs)
+        for literal in literals:
+            literal = literal.strip()
+            value = "0" if literal.startswith("~") else "1"
+            row[inputs.index(literal.lstrip("~"))] = value
+        rows.append("".join(row) + " 1")
+    return rows
+
+
+def write_logic(handle, netlist, functions, tag, sources):
+    def name(net):
+        driver = netlist.driver.get(net) if net != "-" else None
+        if driver is None:
+            return "const0"
+        if driver[0] == "PORT":
+            port = re.sub(r"\[.*", "", driver[1])
+            return "const0" if port in TEST_INPUTS else sources.setdefault(("port", driver[1]), f"s{len(sources)}")
+        inst, pin = driver
+        if netlist.is_sequential(inst):
+            return sources.setdefault(("register", inst, pin), f"s{len(sources)}")
+        return f"{tag}_{net}"
+    for inst, pins in netlist.pins.items():
+        if netlist.is_sequential(inst):
+            continue
+        inputs = sorted(p for p, (d, n) in pins.items() if d == "INPUT")
+        for pin, (direction, net) in pins.items():
+            if direction != "OUTPUT" or net == "-":
+                continue
+            function = functions[netlist.masters[inst]][pin]
+            handle.write(".names " + " ".join([name(pins[i][1]) for i in inputs] + [name(net)]) + "\n")
+            for row in cover(function, inputs):
+                handle.write((row if inputs else row.split()[-1]) + "\n")
+    return name
+
+
+def unproven_endpoints(old, new, endpoints, functions, folder):
+    """Endpoints whose old and new logic ABC could not prove equal."""
+    import subprocess
+    path = f"{folder}/miter.blif"
+    sources = {}
+    body = io.StringIO()
+    old_name = write_logic(body, old, functions, "o", sources)
+    new_name = write_logic(body, new, functions, "n", sources)
+    outputs = []
+    for index, (endpoint, (old_net, new_net)) in enumerate(sorted(endpoints.items())):
+        output = f"miter{index}"
+        outputs.append((output, endpoint))
+        body.write(f".names {old_name(old_net)} {new_name(new_net)} {output}\n10 1\n01 1\n")
+    with open(path, "w") as handle:
+        handle.write(".model miter\n")
+        handle.write(".inputs " + " ".join(sorted(sources.values())) + "\n")
+        handle.write(".outputs " + " ".join(o for o, e in outputs) + "\n")
+        handle.write(".names const0\n")
+        handle.write(body.getvalue())
+        handle.write(".end\n")
+    script = f"read_blif {path}; strash; fraig -C 20000; write_blif {folder}/proved.blif"
+    result = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"eco_diff: ABC failed: {result.stdout[-2000:]} {result.stderr[-2000:]}")
+    constant = set()
+    lines = open(f"{folder}/proved.blif").read().replace("\\\n", " ").splitlines()
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == ".names":
+            following = lines[number + 1] if number + 1 < len(lines) else ""
+            if following.strip() in ("", "0") or following.startswith("."):
+                constant.add(fields[1])
+    return [endpoint for output, endpoint in outputs if output not in constant]
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="frozen synthesized netlist dump")
+    parser.add_argument("--new", required=True, help="patched synthesized netlist dump")
+    parser.add_argument("--work", required=True, help="folder for the miter")
+    parser.add_argument("--base", required=True, help="database netlist dump")
+    parser.add_argument("--liberty", required=True, nargs="+", help="Liberty files, for cell functions")
+    parser.add_argument("--prefix", default="eco_saturation")
+    parser.add_argument("--edits", required=True, help="edit list, JSON")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--tcl", required=True, help="edit list for the layout session")
+    arguments = parser.parse_args()
+
+    report = open(arguments.report, "w")
+
+    def say(text):
+        print(text)
+        report.write(text + "\n")
+
+    functions = read_functions([p for pattern in arguments.liberty for p in glob.glob(pattern)])
+    old = Netlist(arguments.old)
+    new = Netlist(arguments.new)
+    base = Netlist(arguments.base)
+    sources = {}
+    new_values = Signatures(new, functions, sources)
+    base_values = Signatures(base, functions, sources)
+
+    # Registers that synthesis merged under another name
+    # Equal registers are merged into one, whose name can differ from the
+    # frozen netlist's. A new register that matches a database register
+    # missing from the patched netlist by its data input takes that name.
+    base_registers = {i for i in base.masters if base.is_sequential(i)}
+    aliases = {}
+    while True:
+        by_input = collections.defaultdict(list)
+        for inst in sorted(base_registers):
+            if inst not in new.masters and "D" in base.pins[inst]:
+                by_input[base_values.of(base.pins[inst]["D"][1])].append(inst)
+        renamed = {}
+        for inst in sorted(i for i in new.masters if new.is_sequential(i) and i not in base.masters):
+            match = by_input.get(new_values.of(new.pins[inst]["D"][1]))
+            if match:
+                renamed[inst] = match.pop(0)
+        if not renamed:
+            break
+        for inst, target in renamed.items():
+            new.rename(inst, target)
+            say(f"alias {inst} {target}")
+        aliases.update(renamed)
+        new_values = Signatures(new, functions, sources)
+    new_values = Signatures(new, functions, sources)
+
+    # Changed endpoints
+    # ABC proves each endpoint of the patched netlist equal to the frozen
+    # netlist's, with register and port outputs as free inputs. What it
+    # cannot prove, and every endpoint that the frozen netlist lacks, has
+    # changed.
+    new_endpoints = new.endpoints()
+    old_endpoints = old.endpoints()
+    base_endpoints = base.endpoints()
+    common = {e: (old_endpoints[e], n) for e, n in new_endpoints.items() if e in old_endpoints}
+    unproven = set(unproven_endpoints(old, new, common, functions, arguments.work))
+    changed = sorted(e for e in new_endpoints if e not in old_endpoints or e in unproven)
+    say(f"eco_diff: {len(new_endpoints)} endpoints, {len(common)} in both netlists, {len(unproven)} not proven equal")
+
+    # The database must agree with the patched netlist wherever that is
+    # unchanged, which the signatures show.
+    mismatched = [e for e, n in new_endpoints.items() if e not in changed and e in base_endpoints
+                  and new_values.of(n) != base_values.of(base_endpoints[e])]
+    if mismatched:
+        raise SystemExit(f"eco_diff: {len(mismatched)} unchanged endpoints differ in the database: {mismatched[:5]}")
+    missing = [e for e in changed if e[0] != "PORT" and e[0] in base.masters and e not in base_endpoints]
+    if missing:
+        raise SystemExit(f"eco_diff: changed endpoints missing in the database: {missing[:5]}")
+    new_registers = sorted(i for i in new.masters if new.is_sequential(i) and i not in base.masters)
+    say(f"eco_diff: {len(new_registers)} new registers")
+    if any(endpoint[0] == "PORT" for endpoint in changed):
+        raise SystemExit("eco_diff: an output port changed, which the ECO does not allow")
+
+    # Database nets by signature
+    # A net driven by a logic cell is preferred to one behind a buffer.
+    by_value = {}
+    for net in sorted(base.driver):
+        driver = base.driver[net]
+        value = base_values.of(net)
+        if driver[0] == "PORT":
+            continue
+        buffered = base.masters[driver[0]].startswith(("BUF", "HB"))
+        if value not in by_value or (by_value[value][1] and not buffered):
+            by_value[value] = (net, buffered)
+    # Inputs from ports are taken behind their port buffer.
+    for port, (direction, net) in base.ports.items():
+        if direction != "INPUT" or net == "-":
+            continue
+        value = base_values.of(net)
+        if value not in by_value:
+            loads = base.loads.get(net, [])
+            if len(loads) == 1 and loads[0][0] != "PORT" and base.masters[loads[0][0]].startswith("BUF"):
+                by_value[value] = (base.pins[loads[0][0]]["Y"][1], True)
+
+    # New logic
+    created = {}
+    net_map = {}
+    counter = [0]
+    inverters = {}
+
+    def new_cell(master, source):
+        counter[0] += 1
+        name = f"{arguments.prefix}_{counter[0]}"
+        entry = {"name": name, "master": master, "source": source, "pins": {}}
+        created[name] = entry
+        return entry
+
+    def resolve(net):
+        if net in net_map:
+            return net_map[net]
+        value = new_values.of(net)
+        driver = new.driver.get(net)
+        is_new_register = driver is not None and driver[0] in new_registers
+        if not is_new_register and value in by_value:
+            net_map[net] = by_value[value][0]
+            return net_map[net]
+        inverted = ~value & MASK
+        if not is_new_register and inverted in by_value:
+            source = by_value[inverted][0]
+            if source not in inverters:
+                entry = new_cell("INVx1_ASAP7_75t_R", "inverter")
+                entry["pins"] = {"A": source, "Y": f"{entry['name']}_Y"}
+                inverters[source] = entry["pins"]["Y"]
+            net_map[net] = inverters[source]
+            return net_map[net]
+        if driver is None or driver[0] == "PORT":
+            raise SystemExit(f"eco_diff: net {net} has no database counterpart")
+        inst, pin = driver
+        if inst in new_registers:
+            entry = {"name": inst, "master": new.masters[inst], "source": inst, "pins": {}}
+            created[inst] = entry
+        else:
+            entry = new_cell(new.masters[inst], inst)
+        for out_pin, (direction, out_net) in new.pins[inst].items():
+            if direction == "OUTPUT" and out_net != "-":
+                net_map[out_net] = f"{entry['name']}_{out_pin}"
+                entry["pins"][out_pin] = net_map[out_net]
+        if not new.is_sequential(inst):
+            for in_pin, (direction, in_net) in new.pins[inst].items():
+                if direction == "INPUT":
+                    entry["pins"][in_pin] = resolve(in_net)
+        return net_map[net]
+
+    for inst in new_registers:
+        outputs = [n for p, (d, n) in new.pins[inst].items() if d == "OUTPUT" and n != "-"]
+        if outputs:
+            resolve(outputs[0])
+        else:
+            entry = {"name": inst, "master": new.masters[inst], "source": inst, "pins": {}}
+            created[inst] = entry
+    connections = []
+    for endpoint in changed:
+        inst, pin = endpoint
+        target = resolve(new_endpoints[endpoint])
+        if inst in new_registers:
+            created[inst]["pins"][pin] = target
+        else:
+            connections.append({"inst": inst, "pin": pin, "net": target})
+
+    # Old logic that no endpoint reads any more
+    loads = collections.defaultdict(set)
+    for net, load_list in base.loads.items():
+        loads[net].update(load_list)
+    for connection in connections:
+        old_net = base.pins[connection["inst"]][connection["pin"]][1]
+        loads[old_net].discard((connection["inst"], connection["pin"]))
+    for entry in created.values():
+        for pin, net in entry["pins"].items():
+            loads[net].add((entry["name"], pin))
+
+    removed = []
+    queue = [base.pins[c["inst"]][c["pin"]][1] for c in connections]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net == "-" or net in seen or loads[net]:
+            continue
+        driver = base.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            continue
+        inst = driver[0]
+        if base.is_sequential(inst) or base.types[inst] != "CORE":
+            continue
+        outputs = [n for p, (d, n) in base.pins[inst].items() if d == "OUTPUT" and n != "-"]
+        if any(loads[n] for n in outputs):
+            continue
+        seen.update(outputs)
+        removed.append(inst)
+        for pin, (direction, in_net) in base.pins[inst].items():
+            if direction == "INPUT" and in_net != "-":
+                loads[in_net].discard((inst, pin))
+                queue.append(in_net)
+
+    # First places, at the mean of the cells that each new cell connects to
+    removed_set = set(removed)
+    anchors = collections.defaultdict(list)
+    for net, load_list in base.loads.items():
+        for inst, pin in load_list:
+            if inst != "PORT" and inst not in removed_set:
+                anchors[net].append(base.places[inst][:2])
+    for net, (inst, pin) in base.driver.items():
+        if inst != "PORT" and inst not in removed_set:
+            anchors[net].append(base.places[inst][:2])
+    net_cells = collections.defaultdict(list)
+    for entry in created.values():
+        for net in entry["pins"].values():
+            net_cells[net].append(entry["name"])
+    places = {}
+    for _ in range(30):
+        for entry in created.values():
+            points = []
+            for net in entry["pins"].values():
+                points += anchors.get(net, [])[:8]
+                points += [places[n] for n in net_cells[net] if n in places and n != entry["name"]]
+            if points:
+                places[entry["name"]] = (sum(p[0] for p in points) // len(points),
+                                         sum(p[1] for p in points) // len(points))
+    for entry in created.values():
+        entry["place"] = places.get(entry["name"])
+
+    flops = sum(1 for e in created.values() if SEQUENTIAL.match(e["master"]))
+    say(f"eco_diff: {len(created)} cells to add ({flops} registers, {len(created) - flops} gates, "
+        f"{len(inverters)} of them inverters on reused nets)")
+    say(f"eco_diff: {len(connections)} database pins to reconnect")
+    say(f"eco_diff: {len(removed)} database cells to remove")
+    for endpoint in changed:
+        say(f"changed {endpoint[0]} {endpoint[1]}")
+    for inst in removed:
+        say(f"removed {inst} {base.masters[inst]}")
+    unplaced = [e["name"] for e in created.values() if e["place"] is None]
+    if unplaced:
+        raise SystemExit(f"eco_diff: {len(unplaced)} new cells without a place: {unplaced[:5]}")
+    with open(arguments.edits, "w") as handle:
+        json.dump({"create": sorted(created.values(), key=lambda e: e["name"]),
+                   "connect": connections,
+                   "remove": removed,
+                   "new_registers": new_registers}, handle, indent=1)
+    # One edit a line, for the layout session
+    with open(arguments.tcl, "w") as handle:
+        handle.write("# edits written by eco/saturation/eco_diff.py\n")
+        for inst in removed:
+            handle.write(f"remove {{{inst}}}\n")
+        for entry in sorted(created.values(), key=lambda e: e["name"]):
+            x, y = entry["place"]
+            handle.write(f"create {{{entry['name']}}} {entry['master']} {x} {y}\n")
+            for pin, net in sorted(entry["pins"].items()):
+                handle.write(f"pin {{{entry['name']}}} {pin} {{{net}}}\n")
+        for connection in connections:
+            handle.write(f"connect {{{connection['inst']}}} {connection['pin']} {{{connection['net']}}}\n")
+    report.close()
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,198 @@
+# ============================================================================
+# eco_repair.tcl : repair of the new and changed paths of the ECO
+# ============================================================================
+
+# One mode a session (ECO_MODE func or shift, ECO_SDC_FILE), from ECO_IN to
+# ECO_OUT. Nets that the edit left unchanged carry the parasitics extracted
+# from the 1.1 final route (ECO_SPEF, with the touched nets taken out), the
+# rest the global route's estimate. A cell of the 1.1 database keeps its
+# place. The repair may size it only where the new size is no wider, and
+# any wider size is taken back before placement.
+
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source $repo/flow/scan_port_hold.tcl
+source $repo/flow/supply_pins.tcl
+
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+set sdc_name 5_1_grt_eco_$mode.sdc
+file copy -force $::env(ECO_SDC_FILE) $::env(RESULTS_DIR)/$sdc_name
+load_design $::env(ECO_IN) $sdc_name
+if {$mode eq "shift"} {
+  shift_clock_gates_open
+}
+set_dont_use $::env(DONT_USE_CELLS)
+allow_scan_flop_sizes
+set block [ord::get_db_block]
+
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(ECO_SPEF)
+}
+
+proc eco_report {label} {
+  foreach scene {slow fast} {
+    puts [format "eco_repair: %-5s %-6s %-4s setup %8.1f ps  hold %8.1f ps" $::mode $label $scene \
+            [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+}
+
+# ----------------------------------------------------------------------------
+# Cells of the 1.1 database
+# ----------------------------------------------------------------------------
+# Do-not-touch cells would stop the repair: a buffer cannot go in front of
+# a do-not-touch load (RSZ-3006).
+# Cells are kept by name, because a handle can name another cell once the
+# database reuses a slot.
+set frozen_master [dict create]
+set names [open $::env(ECO_FROZEN_CELLS)]
+while {[gets $names name] >= 0} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set frozen_master $name [$inst getMaster]
+  }
+}
+close $names
+proc eco_frozen {} {
+  set insts {}
+  foreach name [dict keys $::frozen_master] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_repair: cell $name of the 1.1 database is gone"
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+set frozen [eco_frozen]
+puts "eco_repair: [llength $frozen] cells of the 1.1 database kept in place"
+
+# Cells of the 1.1 database that the repair made wider get their old size
+# back and are held from then on.
+proc eco_restore_sizes {} {
+  set restored {}
+  set resized 0
+  foreach inst [eco_frozen] {
+    set old [dict get $::frozen_master [$inst getName]]
+    if {[$inst getMaster] eq $old} continue
+    incr resized
+    if {[[$inst getMaster] getWidth] > [$old getWidth]} {
+      $inst swapMaster $old
+      $inst setDoNotTouch 1
+      lappend restored [$inst getName]
+    }
+  }
+  puts "eco_repair: $resized cells of the 1.1 database resized, [llength $restored] of them wider and restored"
+  return [llength $restored]
+}
+
+# ----------------------------------------------------------------------------
+# Changed endpoints, before the repair
+# ----------------------------------------------------------------------------
+proc eco_endpoints {label} {
+  foreach pattern $::env(ECO_ENDPOINTS) {
+    foreach scene {slow fast} {
+      set pins [get_pins -quiet $pattern]
+      if {[llength $pins] == 0} {
+        error "eco_repair: no pin matches $pattern"
+      }
+      set worst ""
+      foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts [format "eco_repair: %-5s %-6s %-4s worst setup %8s ps at %s" $::mode $label $scene $worst $pattern]
+    }
+  }
+}
+
+eco_report before
+eco_endpoints before
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+if {$mode eq "func"} {
+  repair_design -verbose
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+    if {[eco_restore_sizes] == 0} break
+  }
+  # A do-not-touch load stops the hold repair (RSZ-3009), so the restored
+  # cells are free again and checked once more after it.
+  foreach inst [eco_frozen] {
+    $inst setDoNotTouch 0
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+}
+eco_restore_sizes
+
+set frozen [eco_frozen]
+set status {}
+foreach inst $frozen {
+  lappend status [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+foreach inst $frozen state $status {
+  $inst setPlacementStatus $state
+}
+check_placement -verbose
+global_route -end_incremental
+
+# Do-not-touch is lifted again, so that later sessions see the database as
+# the flow leaves it.
+foreach inst $frozen {
+  $inst setDoNotTouch 0
+}
+supply_pins_connect eco_repair_$mode
+
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco_repair: $mode: $added cells added"
+
+# The parasitics of the nets that the repair changed are no longer those of
+# the file, so the report after the repair rests on estimates alone.
+estimate_parasitics -global_routing
+eco_report after
+eco_endpoints after
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+if {[env_var_exists_and_non_empty ECO_SDC_OUT]} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_SDC_OUT)
+}
