@@ -110,8 +110,8 @@ ER-4   The plan budgeted the crossing from its +29.4    minor     The 1.1 slack 
        from global route to extraction in run 09.
 ER-5   CI ran only lock, design and bench of the ECO    minor     CI runs coverage and mutants of the ECO          CI coverage and mutants of
        configuration, and a unit test does not count              configuration too. The bench reaches the hold    embarras_lin_saturation, bench
-       as a bench run, so a mutant that wraps the                 in one run (65,536 cycles with every phase       ``saturated_hold``
-       count at 65,535 survives and the hold branch is            clipping) if its measured time fits the budget.
+       as a bench run, so a mutant that wraps the                 in one run (65,536 cycles with every phase       ``saturated`` (hold at
+       count at 65,535 survives and the hold branch is            clipping) if its measured time fits the budget.  its end)
        never covered.                                             Otherwise a unit test covers it, and the
                                                                   uncovered branch and the survivor are listed
                                                                   with the measured reason.
@@ -170,5 +170,5 @@ ER-3   open    bench ``saturated`` (counts from a clear after the preload),
 ER-4   open    changed endpoints' slack before and after in
                runs/17_saturation_eco.rst, slack check of embarras_lin_saturation
 ER-5   open    CI coverage and mutants of embarras_lin_saturation, bench
-               ``saturated_hold``
+               ``saturated`` (hold at its end)
 =====  ======  ==================================================================

@@ -445,7 +445,9 @@ A request whose header is offered while ``s_axis_tready`` is low, and which
 is therefore taken in the first ``cfg_clk`` cycle after ``s_axis_tready``
 rises, is accepted and executed normally. After a core reset it sees the
 reset values of section 3, so a read returns them and a preload is accepted
-because every phase is frozen. On the sample side the first valid sample
+because every phase is frozen. SATURATED is the exception: it counts from
+the first valid sample after the reset (section 3.1), so a read in the
+first cycles after a reset can return a count above 0. On the sample side the first valid sample
 after a core reset is that of cycle 1 (section 2.3).
 
 6. Concurrent requests

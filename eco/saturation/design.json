@@ -59,7 +59,7 @@
     "data": [
       "build/eco/saturation/tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=golden",

@@ -189,7 +189,7 @@ ECO_DESIGN     = eco/$(ECO_NAME)/design.json
 # Logic cells added: at most twice the upper estimate of 1,400
 ECO_MAX_ADDED  = 2800
 
-.PHONY: signoff eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
+.PHONY: eco-except-bad signoff eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
         eco-check-vt eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except
 
 eco-signoff-checks: eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan eco-check-vt \
@@ -237,15 +237,22 @@ eco-cells: $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt
 eco-cells-bad: $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt
 	@$(call expect_failure,eco_cells,$(ECO_CELLS_RUN) --bad,moved by one site,ECO CELLS FAIL)
 
-# The removed cells that the [frozen] table lists are the edit's
+# The removed cells that the [frozen] table lists are the edit's; the bad
+# input is the table without its first removed cell.
+EXCEPT_TOML ?= signoff/embarras_lin_saturation.toml
 eco-except: $(ECO_WORK)/edits.tcl
 	grep '^removed ' $(ECO_WORK)/diff.txt | awk '{print $$2}' | sort > $(ECO_WORK)/removed.txt
-	grep -o "'[^']*'" signoff/embarras_lin_saturation.toml | tr -d "'" | sort > $(ECO_WORK)/excepted.txt
+	grep -o "'[^']*'" $(EXCEPT_TOML) | tr -d "'" | sort > $(ECO_WORK)/excepted.txt
 	comm -23 $(ECO_WORK)/removed.txt $(ECO_WORK)/excepted.txt > $(ECO_WORK)/unlisted.txt
 	@if [ -s $(ECO_WORK)/unlisted.txt ]; then \
 	  echo "eco-except: $$(wc -l < $(ECO_WORK)/unlisted.txt) removed cells are not in the [frozen] exceptions"; exit 1; \
 	fi
 	@echo "eco-except: the $$(wc -l < $(ECO_WORK)/removed.txt) removed cells are all listed"
+
+eco-except-bad: $(ECO_WORK)/edits.tcl
+	first=$$(grep -m1 '^removed ' $(ECO_WORK)/diff.txt | awk '{print $$2}'); \
+	  grep -v "'$$first'" signoff/embarras_lin_saturation.toml | sed "s/'$$first', //" > $(ECO_WORK)/bad_except.toml
+	@$(call expect_failure,eco_except,$(MAKE) --no-print-directory eco-except EXCEPT_TOML=$(ECO_WORK)/bad_except.toml,removed cells are not in,not in the .frozen. exceptions)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: release 1.1, then the ECO

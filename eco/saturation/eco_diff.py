@@ -482,10 +482,22 @@ def main():
                 loads[in_net].discard((inst, pin))
                 queue.append(in_net)
 
-    # First places, at the mean of the cells that each new cell connects to
+    # First places
+    # A new register goes to the middle of the 1.1 registers of its module
+    # instance, so that it sits in its own lane. A new gate goes to the median
+    # of the cells that it connects to, found by repeated passes in which the
+    # 1.1 cells and the new registers stay put. A net of many pins counts
+    # only with its driver, so that a reset or select net spanning the block
+    # does not pull the gate to the middle of the die.
     removed_set = set(removed)
+    module_points = collections.defaultdict(list)
+    for inst, (x, y, status) in base.places.items():
+        if inst not in removed_set and base.is_sequential(inst) and base.types[inst] == "CORE":
+            module_points[inst.rsplit(".", 1)[0]].append((x, y))
     anchors = collections.defaultdict(list)
     for net, load_list in base.loads.items():
+        if len(load_list) > 16:
+            continue
         for inst, pin in load_list:
             if inst != "PORT" and inst not in removed_set:
                 anchors[net].append(base.places[inst][:2])
@@ -496,16 +508,30 @@ def main():
     for entry in created.values():
         for net in entry["pins"].values():
             net_cells[net].append(entry["name"])
+
+    def median(values):
+        values = sorted(values)
+        return values[len(values) // 2]
+
     places = {}
-    for _ in range(30):
-        for entry in created.values():
-            points = []
-            for net in entry["pins"].values():
-                points += anchors.get(net, [])[:8]
-                points += [places[n] for n in net_cells[net] if n in places and n != entry["name"]]
+    fixed = set()
+    for entry in created.values():
+        if SEQUENTIAL.match(entry["master"]):
+            points = module_points.get(entry["name"].rsplit(".", 1)[0])
             if points:
                 places[entry["name"]] = (sum(p[0] for p in points) // len(points),
                                          sum(p[1] for p in points) // len(points))
+                fixed.add(entry["name"])
+    for _ in range(50):
+        for entry in created.values():
+            if entry["name"] in fixed:
+                continue
+            points = []
+            for net in entry["pins"].values():
+                points += anchors.get(net, [])
+                points += [places[n] for n in net_cells[net] if n in places and n != entry["name"]]
+            if points:
+                places[entry["name"]] = (median(p[0] for p in points), median(p[1] for p in points))
     for entry in created.values():
         entry["place"] = places.get(entry["name"])
 

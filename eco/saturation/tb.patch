@@ -731,3 +731,216 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
        end
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -11,10 +11,11 @@
+ 
+ ``embarras_lin_tb`` (tb/embarras_lin_tb.sv) instantiates ``embarras_lin`` once
+ as ``dut`` and checks it against doc/interface.rst alone. The arithmetic of
+-sections 2.4 to 2.6 is in tb/embarras_lin_ref_pkg.sv, which takes
+-``LMS_FRACTION_BITS`` from ``embarras_lin_pkg``. The file list is the RTL
+-(package first), the table macro model in tb/models, the ASAP7 clock gate cell
+-where the RTL instantiates it, then the reference package and the testbench.
++sections 2.4 to 2.6 and the clip rule of section 3.1 are in
++tb/embarras_lin_ref_pkg.sv, which takes ``LMS_FRACTION_BITS`` from
++``embarras_lin_pkg``. The file list is the RTL (package first), the table
++macro model in tb/models, the ASAP7 clock gate cell where the RTL
++instantiates it, then the reference package and the testbench.
+ 
+ ``clk`` runs at ``+period_ns`` (0.90422 ns by default) and ``cfg_clk`` at
+ 2.5 ns with a non-integer offset that depends on ``+seed``, so that each seed
+@@ -34,6 +35,14 @@
+ pin. Table words start unknown, so a sample on an unknown word is not
+ compared. A sample inside a preload window may match the old or the new word.
+ 
++The model keeps the saturation count of each phase as a range. A clipped
++sample on a known word raises both ends, a sample whose word a preload window
++leaves open, and whose old and new words differ in their clip, raises only
++the upper end, and a sample on an unknown word leaves the count undefined. A
++clear and a core reset define the count again at 0. A read of SATURATED must
++lie in the range, and its value then becomes the count. Reads made while the
++count is undefined are counted but not compared.
++
+ The first preload of a run is sent as one word per phase and then chunks of
+ nine words, and the traffic of each phase is confined to the segments whose
+ preload has been answered. Samples are therefore unchecked only until the
+@@ -61,7 +70,11 @@
+ status priority                        exactly one code per packet, in the order of 4.3
+ register reads                         model value in the stamp cycle, and for SEED the
+                                        value written, never the LFSR state
+-reads right after a write              the written value
++SATURATED reads                        model count in the stamp cycle, within the range
++                                       of the free samples, once a clear or a core
++                                       reset has defined it
++reads right after a write              the written value, and for SATURATED the model
++                                       count
+ ``s_axis_tready``, ``m_axis_tvalid``   low at every ``cfg_clk`` edge from the fall of
+                                        ``cfg_rst_n`` to its 17th edge with ``cfg_rst_n``
+                                        high
+@@ -85,18 +98,24 @@
+ 
+ A run ends with ``BENCH PASS`` only when no check failed and the model made
+ at least one comparison. The first twelve mismatches are printed in full. A
+-watchdog (``+watchdog_ns``, 60 us by default) ends a run that hangs with
++watchdog (``+watchdog_ns``, 150 us by default) ends a run that hangs with
+ ``BENCH FAIL``.
+ 
+ 3. Runs
+ =======
+ 
+ The runs are given in the following table. Every run except golden and steps
+-first preloads all 512 table words. The hazards run is repeated with seed 2,
+-which moves the delays and the words. The sign-off takes twelve runs at most,
++first preloads all 512 table words. The sign-off takes twelve runs at most,
+ so the resets run moves the reset edges against both clocks within itself,
+ over three rounds of pulse widths and positions, in place of repeating the
+-core_reset and cfg_reset runs with other seeds.
++core_reset and cfg_reset runs with other seeds. For the same reason the
++hazards run reseeds with ``seed + 1`` after its first two rounds and repeats
++them, which moves the delays and the words as a second run at seed 2 would,
++and the saturated run ends with the hold of the count. The hold alone can be
++run as ``+test=saturated_hold``, which the sign-off does not take.
++
++The golden run reads its case from build/eco/saturation/tests/cases, the copy
++that ``make eco-source`` makes again with the patched model.
+ 
+ ================  =============================================================  ============
+ Run               Covers                                                         Findings
+@@ -104,9 +123,10 @@
+ workload          adaptation on all phases with sine-modulated counts, nonzero   DR-10
+                   A, D and k, register traffic throughout; prints throughput
+                   and both latencies
+-golden            frozen golden case from tests/cases, compared cycle by cycle   none
++golden            frozen golden case, compared cycle by cycle                    none
+ hazards           hit spacings 1 to 9 and 16, preloaded hit counts of 15,        DR-2, DR-5,
+-                  extreme words, A up to 32767, k = 0 and 15, two rounds         DR-12
++                  extreme words, A up to 32767, k = 0 and 15, two rounds at      DR-12
++                  the run's seed and two at the next
+ steps             every STEP value 0 to 15 on every phase, eight segments per    DR-10
+                   round preloaded at their sixteenth hit with small and large
+                   accumulators of both signs, stepped words read back
+@@ -115,7 +135,8 @@
+ errors            every status code, packets with two faults, early and late     DR-4, DR-7
+                   ``tlast``, range limits, unknown addresses, core resets in
+                   refused packets and in the cycle after the word that issues
+-                  a write or a preload word, read-back
++                  a write or a preload word, non-zero writes of SATURATED,
++                  address 0x06, read-back
+ freeze_preload    adapt, freeze, preload the adapted segment with frozen         DR-1
+                   samples on it, unfreeze and adapt
+ core_reset        reset in traffic, short pulse during an unfreeze write, reset  DR-7, DR-8,
+@@ -133,6 +154,15 @@
+                   adapts on two segments, each register written and read back
+                   in consecutive packets, freeze then preload of a segment hit
+                   every cycle then unfreeze, packet after packet
++saturated         words at both ends of the output range with A from 1 to        ER-3, ER-5
++                  32767 on four frozen and four adapting phases, clears and
++                  reads of SATURATED in traffic, refused non-zero writes,
++                  address 0x06, preloads under the samples of two phases, a
++                  core reset and a configuration reset in traffic with a read
++                  of SATURATED waiting through each, then every phase frozen
++                  and clipping for over 65,536 cycles from a clear, reads
++                  across the hold at 65,535 and after it, and a clear that
++                  restarts the count
+ ================  =============================================================  ============
+ 
+ The latency figures come from a marker sample on phase 0 (segment 0, which
+@@ -152,15 +182,16 @@
+ ================  ===============  ==================  ====================  ===========
+ workload          18398            1627                0                     310464
+ golden            15059            47849               0                     207381
+-hazards           28534            1627                0                     482718
+-steps             35346            8179                0                     591970
+-dither            15538            1627                0                     261788
+-errors            16752            1627                0                     280680
+-freeze_preload    15346            1627                0                     258522
+-core_reset        17636            1627                0                     295644
+-cfg_reset         16041            1627                0                     270387
+-resets            23516            1627                0                     393417
+-collisions        22971            1627                0                     388187
++hazards           56311            1627                0                     954935
++steps             35506            8179                0                     594698
++dither            15712            1627                0                     264754
++errors            17167            1627                0                     287783
++freeze_preload    15512            1627                0                     261352
++core_reset        18117            1627                0                     303861
++cfg_reset         16387            1627                0                     276285
++resets            23676            1627                0                     396145
++collisions        23460            1627                0                     396516
++saturated         85866            1627                0                     1457032
+ ================  ===============  ==================  ====================  ===========
+ 
+ 4. Reach
+@@ -181,8 +212,20 @@
+ and other_phase_adapting counts matched adapting samples during a preload
+ of another phase. The read_after_write, first_access and held_response
+ items count commands answered as expected, and first_sample counts matched
+-samples of cycle 1 after a core reset other than the first. A run fails when
+-an item in the following table was not reached.
++samples of cycle 1 after a core reset other than the first.
++
++The count items are judged at reads of SATURATED whose range was one value
++and matched. clear_edge counts clears whose samples of cycles ``S - 5`` and
++``S - 4`` both clipped, and moving_read counts reads whose samples of those
++cycles both clipped, so that a count one cycle early or late gives another
++value. clipped_frozen and clipped_adapting count the clipped samples that such
++reads covered on frozen and on adapting phases. preload counts samples inside
++a preload window whose old and new words differ in their clip. refused_write
++counts non-zero writes of SATURATED answered RANGE. hold counts reads of
++65,535 after more than 65,535 clipped samples, and hold_restart counts reads
++of a value between 0 and 65,535 after a clear that followed a hold. The
++saturated and saturated_hold runs also fail on a read of SATURATED made
++before the count was defined. A run fails when an item in the following table was not reached.
+ 
+ ==============  ==================================================================
+ Run             Items that must be reached
+@@ -196,9 +239,13 @@
+ core_reset      D = 31, CORE_RESET
+ freeze_preload  preload_after_adapt, other_phase_adapting
+ collisions      amplitude, delay, step and control edges, preload_after_adapt,
+-                other_phase_adapting, read_after_write for all 40 registers
++                other_phase_adapting, read_after_write for all 48 registers
+ resets          CORE_RESET, first_access for every planned access, held_response,
+                 first_sample
++saturated       clear_edge, moving_read, preload, clipped_frozen, clipped_adapting,
++                refused_write, hold, hold_restart, first_access for both planned
++                reads, first_sample
++saturated_hold  hold, hold_restart
+ ==============  ==================================================================
+ 
+ In the collisions run at the default seed, the header of a preload that
+@@ -211,8 +258,12 @@
+ ===============
+ 
+ A run with ``+fault=NAME`` inverts the expectation of one check, so that the
+-check must fail. Each was run once at the default seed and failed with the
+-first mismatch in the following table.
++check must fail. The four count faults move the model instead: clear_edge
++counts the sample of cycle ``S - 5`` after a clear, moving_read reads the
++count of the cycle before the stamp, reset_count keeps the counts through a
++core reset, and saturated_hold wraps the count at 65,536. Each was run once
++at the default seed and failed with the first mismatch in the following
++table.
+ 
+ ===================  ==============  ===============================================================
+ Fault                Run             First mismatch
+@@ -225,9 +276,17 @@
+ register_edge        collisions      ``phase 0: dout -15706, expected -17506``
+ read_after_write     collisions      ``read 00000000 right after a write of 00000000``
+ seed_read            collisions      ``read of phase 0 SEED returned 4a6e0de8, not the LFSR state``
+-preload_order        collisions      ``phase 0 segment 30: adapting write in cycle 21079, preload
+-                                     from cycle 21095 to 21119``
++preload_order        collisions      ``phase 0 segment 30: adapting write in cycle 21414, preload
++                                     from cycle 21430 to 21454``
+ preload_order        freeze_preload  ``phase 0 segment 12: adapting write in cycle 12775``
++clear_edge           saturated       ``cycle 12887: read of phase 1 SATURATED returned 161, expected
++                                     162 to 162``
++moving_read          saturated       ``cycle 12887: read of phase 1 SATURATED returned 161, expected
++                                     160 to 160``
++reset_count          saturated       ``cycle 16661: read of phase 2 SATURATED returned 13, expected
++                                     524 to 524``
++saturated_hold       saturated       ``cycle 84654: read of phase 0 SATURATED returned 65535,
++                                     expected 109 to 109``
+ ===================  ==============  ===============================================================
+ 
+ 6. Known survivors
