@@ -8,7 +8,10 @@ ECO_RESULTS   = $(WORK_HOME)/results/asap7/embarras_lin/$(ECO_NAME)
 ECO_LOGS      = $(WORK_HOME)/logs/asap7/embarras_lin/$(ECO_NAME)
 ECO_PATCHES  := $(wildcard eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/model.patch eco/$(ECO_NAME)/tb.patch)
 
-ORFS_ECO      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Sites left free on each side of a new cell
+ECO_PADDING  ?= 1
+
+ORFS_ECO      = ECO_PADDING=$(ECO_PADDING) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/eco/$(ECO_NAME)/config.mk WORK_HOME=$(WORK_HOME) \
                 FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_NAME) \
                 DONT_USE_CELLS="$(DONT_USE)"
@@ -189,7 +192,7 @@ ECO_DESIGN     = eco/$(ECO_NAME)/design.json
 # Logic cells added: at most twice the upper estimate of 1,400
 ECO_MAX_ADDED  = 2800
 
-.PHONY: eco-except-bad signoff eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
+.PHONY: eco-views eco-png eco-except-bad signoff eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
         eco-check-vt eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except
 
 eco-signoff-checks: eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan eco-check-vt \
@@ -272,3 +275,7 @@ signoff: $(BASE_STAMP)
 # Picture of the ECO database, the cells that 1.1 lacks in red
 eco-png:
 	$(PYTHON_EXE) scripts/layout_png.py $(ECO_ODB) $(PICTURE) eco $(ECO_WORK)/frozen_cells.txt
+
+# Hand-off views of the ECO database, and their check against it
+eco-views:
+	$(MAKE) --no-print-directory views views-compare FLOW_VARIANT=$(ECO_NAME) VIEWS_DIR=$(CURDIR)/build/views/$(ECO_NAME)

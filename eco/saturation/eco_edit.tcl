@@ -147,6 +147,14 @@ if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
+# A site on each side of every new cell keeps the pins of the new logic
+# apart. Without it the read multiplexer filled the sites freed above the
+# block's middle and the router needed twice the passes of 1.1 there.
+set padded [get_cells {eco_saturation_* *u_registers.saturated* *u_interpolate.sample_clipped*}]
+if {[llength $padded] != [llength $created]} {
+  error "eco_edit: [llength $padded] cells to pad, [llength $created] created"
+}
+set_placement_padding -instances $padded -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 detailed_placement
 foreach inst $existing state $status {
   $inst setPlacementStatus $state

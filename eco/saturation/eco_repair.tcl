@@ -162,6 +162,8 @@ if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
+set_placement_padding -instances [get_cells {eco_saturation_* *u_registers.saturated* *u_interpolate.sample_clipped*}] \
+  -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 detailed_placement
 foreach inst $frozen state $status {
   $inst setPlacementStatus $state
