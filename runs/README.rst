@@ -45,6 +45,7 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 14   14_chain_order_rel..  routed, sign-off    +20.6    0         +4.0     0         0    8,904
 15   15_port_clocks_cap..  routed, sign-off    +22.0    0         +3.0     0         0    8,877
 16   16_port_clocks_rel..  routed, sign-off    +20.2    0         +4.5     0         0    8,887
+17   17_saturation_eco     global route, ECO   +10.6    0         +8.0     --        --   --
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -83,6 +84,11 @@ from a clean checkout of 30b2bae, run 15's flow with the cap lowered to
 and a window of 38.3 ps, and replaces run 14 as release 1.1. Records 14, 15
 and 16 are ``14_chain_order_release.rst``, ``15_port_clocks_capped.rst``
 and ``16_port_clocks_release.rst``, whose names the table shortens.
+
+Run 17 is the saturation count ECO of release 1.2 on the database of run 16,
+a development build. Its row gives the repair's figures at global route with
+the 1.1 parasitics on the unchanged nets, because no placement of the new
+cells has been routed to the end yet.
 
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed

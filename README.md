@@ -39,7 +39,7 @@ Each target is given in the following table with the 1.1 figures of run 16
 | Setup at SS (0.63 V, 100 C) / TT / FF, 5 % OCV, 27 ps uncertainty, 904.22 ps | slack >= 0 | func +20.2 / +253.5 / +329.5 ps, shift +29.4 / +296.5 / +439.6 ps | not yet run | sign-off `slack` |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +23.3 / +14.5 / +4.5 ps, both modes | not yet run | sign-off `slack` |
 | Port register window at SS | at most 45.2 ps | 38.3 ps | not yet run | sign-off `clocks` |
-| Throughput, count in to sample out, transmit bus latency | 8 samples per cycle, at most 10 cycles, exactly 2 cycles | 8.000, 4, 2 | not yet run | bench `workload` |
+| Throughput, count in to sample out, transmit bus latency | 8 samples per cycle, at most 10 cycles, exactly 2 cycles | 8.000, 4, 2 | 8.000, 4, 2 (bench of the ECO configuration, RTL) | bench `workload` |
 | SLVT share of cells | at most 25 % | 0 % of 46,340 | not yet run | scripts/check_vt.tcl on the final database |
 | Starting utilization | 53 % | 52.85 % (317 rows) | not yet run | scripts/check_floorplan.tcl |
 | Outline | 2:1 rectangle | 179.82 x 89.91 um die (16,168 um2) | not yet run | sign-off `goals` |
@@ -57,8 +57,14 @@ Release 1.1 closed every sign-off check in run 16, signoff/pending holds no
 row, `signoff lock` passes, and the RTL stands at its freeze (4ee7335).
 Release 1.2 adds the read-only SATURATED register of each phase
 (doc/interface.rst, section 3.1) as an ECO on the 1.1 database (doc/plan.rst,
-section 11). It is in progress and is not signed off, because its build and
-sign-off have not been run yet.
+section 11). It is in progress and is not signed off. Its RTL, model and
+testbench patches pass the sign-off's lock, design, bench, coverage and
+mutants checks on the patched copy, and the ECO is scripted from the netlist
+comparison to the detailed route (runs/17_saturation_eco.rst). No attempt
+has a routed database yet: the detailed route of the ECO needs far more
+passes than that of 1.1, and its placement is the open item. The sign-off of
+embarras_lin_saturation, its own checks, the views of 1.2 and the release
+run have not been run.
 
 Known limitations: the table macro has a typical-only Liberty, so paths
 through the tables and the IR drop (3 mW per table assumed) are estimates.
