@@ -85,7 +85,26 @@ cluster of the read multiplexer above the middle of the block. The third
 adds one free site on each side of every new cell (``ECO_PADDING``), to
 spread the pins of that cluster. Its repair added 261 cells in the
 functional mode and 48 in the shift mode and ended at +10.6 ps of setup and
-+8.0 ps of hold at SS with the 1.1 parasitics on the unchanged nets.
++8.0 ps of hold at SS with the 1.1 parasitics on the unchanged nets. Its
+first routing pass still left 21,999 violations and 289,663 um of wire, so
+the spacing of the cells is not the cause. A fourth attempt with two free
+sites on each side was started in the last hour of the work recorded here.
+
+17_saturation_eco.png shows the third attempt's database at global route
+(``make eco-png``), with every cell that 1.1 lacks in red: the count logic
+beside the lanes' register stages above the tables, and the read logic in
+the cluster above the middle of the block.
+
+The cause is the structure of the new read logic. Synthesis of the flat
+patched copy folds the per-lane multiplexer of the register read data into
+the phase multiplexer in front of ``result_data``, so the copied logic
+brings each lane's register bits to the middle of the block on wires of
+their own. Of the 128 per-lane read data signals of bits 15 to 0 (5 registers
+in 1.1), only 40 exist as nets in the 1.1 database, so the new logic cannot
+simply be spliced in behind them. The next step is to place the new read
+logic where the 442 removed cells stood, and else to build the per-lane
+multiplexer of the new register beside each lane and join it to the
+existing phase multiplexer, with the sign-off's ``equiv`` as the proof.
 
 4. Results
 ==========

@@ -61,8 +61,10 @@ section 11). It is in progress and is not signed off. Its RTL, model and
 testbench patches pass the sign-off's lock, design, bench, coverage and
 mutants checks on the patched copy, and the ECO is scripted from the netlist
 comparison to the detailed route (runs/17_saturation_eco.rst). No attempt
-has a routed database yet: the detailed route of the ECO needs far more
-passes than that of 1.1, and its placement is the open item. The sign-off of
+has a routed database yet: the copied read logic adds about 27,000 um of
+wire, 10 % of the block's, and the detailed route of the ECO needs far more
+passes than that of 1.1. The structure and placement of that logic are the
+open item. The sign-off of
 embarras_lin_saturation, its own checks, the views of 1.2 and the release
 run have not been run.
 
