@@ -101,10 +101,13 @@ the phase multiplexer in front of ``result_data``, so the copied logic
 brings each lane's register bits to the middle of the block on wires of
 their own. Of the 128 per-lane read data signals of bits 15 to 0 (5 registers
 in 1.1), only 40 exist as nets in the 1.1 database, so the new logic cannot
-simply be spliced in behind them. The next step is to place the new read
-logic where the 442 removed cells stood, and else to build the per-lane
-multiplexer of the new register beside each lane and join it to the
-existing phase multiplexer, with the sign-off's ``equiv`` as the proof.
+simply be spliced in behind them. A smaller patch follows from the
+specification: 1.1 reads 0 at address 0x05, so the new next state of
+``result_data[k]`` is its 1.1 next state ORed with ``finish``, a decode of
+address 0x05 and bit ``k`` of the addressed phase's count. That keeps the
+1.1 read logic, and only the 16 count multiplexers of eight inputs and their
+gates are new. It is the next step, with the sign-off's ``equiv`` as the
+proof.
 
 4. Results
 ==========
