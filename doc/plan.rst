@@ -447,7 +447,16 @@ reduce it.
    fill. The cells that only the old logic of those registers uses are
    removed, and the new logic is joined at the boundary by register, port
    and macro pin names. Scan flip-flops drive from QN, so the boundary maps
-   the polarity.
+   the polarity. ``result_data[15:0]`` is the exception: flat synthesis
+   merges the lanes' register read multiplexers into the phase multiplexer,
+   so copying its new logic would bring every lane's register bits to the
+   middle of the block again (runs/17_saturation_eco.rst). Release 1.1 reads
+   0 at lane address 5, so the next state of ``result_data[k]`` becomes its
+   1.1 next state ORed with ``finish``, the decode of lane address 5 and bit
+   k of the addressed phase's count. That keeps the 1.1 read logic and adds
+   the 16 count multiplexers alone (109 cells). The comparison checks this
+   identity on its simulation patterns, and the sign-off's ``equiv`` proves
+   the final netlist against the patched netlist.
 5. The new cells are placed in free sites next to their connections with
    every existing cell locked, and only the new cells are legalized.
 6. The new flip-flops are hung on the nearest leaf of their lane's ungated

@@ -73,7 +73,7 @@ BASE_RESULTS   = $(WORK_HOME)/results/asap7/embarras_lin/base
 ECO_LIBERTY    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(ECO_VT)_SS_*.lib*
 DUMP_NETLIST   = openroad -no_init -exit eco/$(ECO_NAME)/dump_netlist.tcl
 
-.PHONY: eco eco-diff eco-edit eco-repair eco-route
+.PHONY: eco eco-diff eco-diff-bad eco-edit eco-repair eco-route
 
 $(ECO_WORK)/old_synth.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
 	mkdir -p $(ECO_WORK)
@@ -96,13 +96,20 @@ $(ECO_WORK)/edits.tcl: $(ECO_WORK)/old_synth.txt $(ECO_WORK)/new_synth.txt $(ECO
 eco-diff: eco-synth
 	$(MAKE) --no-print-directory $(ECO_WORK)/edits.tcl
 
+# The read patch's signature check, with the count read at address 4: it
+# must find result_data differing from the patched netlist.
+eco-diff-bad: $(ECO_WORK)/edits.tcl
+	@$(call expect_failure,eco_diff_read,$(PYTHON_EXE) eco/$(ECO_NAME)/eco_diff.py --old $(ECO_WORK)/old_synth.txt \
+	  --new $(ECO_WORK)/new_synth.txt --base $(ECO_WORK)/base.txt --work $(BAD_DIR) \
+	  --liberty $(foreach ECO_VT,LVT RVT SLVT,"$(ECO_LIBERTY)") --read-address 4 \
+	  --edits $(BAD_DIR)/edits.json --tcl $(BAD_DIR)/edits.tcl --report $(BAD_DIR)/diff.txt,read patch: result_data.0. differs,differs from the patched netlist)
+
 # ----------------------------------------------------------------------------
 # Edit, repair and route on the 1.1 database
 # ----------------------------------------------------------------------------
 # The edit starts from the 1.1 database after its route ECO and before its
 # last detailed route, which has every cell placed and no fill.
 ECO_EDIT_ODB   = $(ECO_RESULTS)/5_1_grt_edit.odb
-SAT_SPEF       = $(ECO_WORK)/base_untouched.spef
 
 $(ECO_EDIT_ODB): $(ECO_WORK)/edits.tcl $(BASE_STAMP) eco/$(ECO_NAME)/eco_edit.tcl
 	cp $(BASE_RESULTS)/5_1_grt_eco.odb $(ECO_RESULTS)/5_1_grt_base.odb
@@ -115,32 +122,20 @@ $(ECO_EDIT_ODB): $(ECO_WORK)/edits.tcl $(BASE_STAMP) eco/$(ECO_NAME)/eco_edit.tc
 eco-edit: eco-diff
 	$(MAKE) --no-print-directory $(ECO_EDIT_ODB)
 
-$(SAT_SPEF): $(ECO_EDIT_ODB) eco/$(ECO_NAME)/spef_filter.py eco/$(ECO_NAME)/touched_nets.py
-	DUMP_ODB=$(ECO_EDIT_ODB) DUMP_OUT=$(ECO_WORK)/edit.txt $(DUMP_NETLIST) > $(ECO_WORK)/edit.log
-	$(PYTHON_EXE) eco/$(ECO_NAME)/touched_nets.py $(ECO_WORK)/base.txt $(ECO_WORK)/edit.txt $(ECO_WORK)/touched_edit.txt
-	$(PYTHON_EXE) eco/$(ECO_NAME)/spef_filter.py $(BASE_RESULTS)/6_final.spef $(ECO_WORK)/touched_edit.txt $@
-
 # Endpoints whose slack the repair reports before and after
 ECO_ENDPOINTS  = u_core_control.result_data*/D g_lane*.u_registers.saturated*/D u_cfg_parser.st*_q*/D
 ECO_REPAIR_RUN = ECO_FROZEN_CELLS=$(CURDIR)/$(ECO_WORK)/frozen_cells.txt \
                  ECO_ENDPOINTS="$(ECO_ENDPOINTS)" \
                  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/eco_repair.tcl
 
-$(ECO_RESULTS)/5_1_grt_repair_func.odb: $(SAT_SPEF) eco/$(ECO_NAME)/eco_repair.tcl constraints/func.sdc
-	ECO_MODE=func ECO_SDC_FILE=$(CURDIR)/constraints/func.sdc ECO_IN=5_1_grt_edit.odb ECO_SPEF=$(CURDIR)/$(SAT_SPEF) \
+$(ECO_RESULTS)/5_1_grt_repair_func.odb: $(ECO_EDIT_ODB) eco/$(ECO_NAME)/eco_repair.tcl constraints/func.sdc
+	ECO_MODE=func ECO_SDC_FILE=$(CURDIR)/constraints/func.sdc ECO_IN=5_1_grt_edit.odb \
 	  ECO_OUT=5_1_grt_repair_func.odb $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_repair_func
 	test -s $@
 
-# The shift session takes the parasitics without every net that the edit or
-# the functional repair changed.
-$(ECO_WORK)/repair_func.spef: $(ECO_RESULTS)/5_1_grt_repair_func.odb eco/$(ECO_NAME)/touched_nets.py
-	DUMP_ODB=$< DUMP_OUT=$(ECO_WORK)/repair_func.txt $(DUMP_NETLIST) > $(ECO_WORK)/repair_func.log
-	$(PYTHON_EXE) eco/$(ECO_NAME)/touched_nets.py $(ECO_WORK)/base.txt $(ECO_WORK)/repair_func.txt $(ECO_WORK)/touched_repair_func.txt
-	$(PYTHON_EXE) eco/$(ECO_NAME)/spef_filter.py $(BASE_RESULTS)/6_final.spef $(ECO_WORK)/touched_repair_func.txt $@
-
-$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/5_1_grt_repair_func.odb $(ECO_WORK)/repair_func.spef eco/$(ECO_NAME)/eco_repair.tcl constraints/shift.sdc
+$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/5_1_grt_repair_func.odb eco/$(ECO_NAME)/eco_repair.tcl constraints/shift.sdc
 	ECO_MODE=shift ECO_SDC_FILE=$(CURDIR)/constraints/shift.sdc ECO_IN=5_1_grt_repair_func.odb \
-	  ECO_SPEF=$(CURDIR)/$(ECO_WORK)/repair_func.spef ECO_OUT=5_1_grt.odb $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_repair_shift
+	  ECO_OUT=5_1_grt.odb $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_repair_shift
 	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	test -s $@
 
@@ -193,7 +188,7 @@ ECO_DESIGN     = eco/$(ECO_NAME)/design.json
 ECO_MAX_ADDED  = 2800
 
 .PHONY: eco-views eco-png eco-except-bad signoff eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
-        eco-check-vt eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except
+        eco-check-vt eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except eco-except-list
 
 eco-signoff-checks: eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan eco-check-vt \
                     eco-fourstate eco-clock-gate eco-cells
@@ -251,6 +246,10 @@ eco-except: $(ECO_WORK)/edits.tcl
 	  echo "eco-except: $$(wc -l < $(ECO_WORK)/unlisted.txt) removed cells are not in the [frozen] exceptions"; exit 1; \
 	fi
 	@echo "eco-except: the $$(wc -l < $(ECO_WORK)/removed.txt) removed cells are all listed"
+
+# Writes the removed cells of the edit into the [frozen] exceptions
+eco-except-list: $(ECO_WORK)/edits.tcl
+	$(PYTHON_EXE) eco/$(ECO_NAME)/except_list.py $(ECO_WORK)/diff.txt signoff/embarras_lin_saturation.toml
 
 eco-except-bad: $(ECO_WORK)/edits.tcl
 	first=$$(grep -m1 '^removed ' $(ECO_WORK)/diff.txt | awk '{print $$2}'); \

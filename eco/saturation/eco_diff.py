@@ -266,6 +266,9 @@ def unproven_endpoints(old, new, endpoints, functions, folder):
         handle.write(".names const0\n")
         handle.write(body.getvalue())
         handle.write(".end\n")
+    with open(f"{folder}/miter_inputs.txt", "w") as handle:
+        for key, name in sorted(sources.items(), key=lambda item: item[1]):
+            handle.write(name + " " + " ".join(key) + "\n")
     script = f"read_blif {path}; strash; fraig -C 20000; write_blif {folder}/proved.blif"
     result = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
     if result.returncode != 0:
@@ -279,6 +282,170 @@ def unproven_endpoints(old, new, endpoints, functions, folder):
             if following.strip() in ("", "0") or following.startswith("."):
                 constant.add(fields[1])
     return [endpoint for output, endpoint in outputs if output not in constant]
+
+
+# ----------------------------------------------------------------------------
+# Read data of SATURATED
+# ----------------------------------------------------------------------------
+# Release 1.1 reads 0 at lane address 5, so the patched next state of
+# result_data[k] (k < 16) is its 1.1 next state ORed with
+#   finish & (command_field[2:0] == 5) & count[command_phase][k].
+# Copying the patched netlist's cone instead would copy the whole read
+# multiplexer, which flat synthesis has merged with the phase multiplexer,
+# and bring every lane's register bits to the middle of the block. This
+# keeps the 1.1 read logic and adds the count multiplexer alone. The
+# signatures check the identity on every pattern; the sign-off's equivalence
+# check proves the result.
+READ_VT = "L"
+RESULT = re.compile(r"^u_core_control\.result_data\\?\[(\d+)\\?\]")
+COUNT = re.compile(r"^g_lane\\?\[(\d)\\?\]\.u_lane\.u_registers\.saturated\\?\[(\d+)\\?\]")
+STAMP = re.compile(r"^u_core_control\.(result_stamp|stamp_q)\\?\[(\d+)\\?\]")
+FIELD = re.compile(r"^u_cfg_handshake\.command_(field|phase)\\?\[(\d)\\?\]")
+
+
+def register_output(netlist, values, inst):
+    """Output net of a register and the signature of its logical Q."""
+    pins = netlist.pins[inst]
+    if "Q" in pins and pins["Q"][1] != "-":
+        return pins["Q"][1], values.of(pins["Q"][1]), False
+    net = pins["QN"][1]
+    return net, ~values.of(net) & MASK, True
+
+
+def read_patch(changed, new, base, new_values, base_values, created, new_cell, connections, say, address=5):
+    results = {}
+    for endpoint in changed:
+        match = RESULT.match(endpoint[0])
+        if match and endpoint[1] == "D" and int(match.group(1)) < 16:
+            results[int(match.group(1))] = endpoint
+    if not results:
+        return set()
+    if sorted(results) != list(range(16)):
+        raise SystemExit(f"eco_diff: read patch: changed result_data bits {sorted(results)}, expected 15:0")
+
+    def registers(netlist, pattern):
+        found = {}
+        for inst in netlist.masters:
+            match = pattern.match(inst)
+            if match and netlist.is_sequential(inst):
+                found[(match.group(1), int(match.group(2)))] = inst
+        return found
+
+    # finish, from the stamp capture: result_stamp[j] takes stamp_q[j] in
+    # a finish cycle and holds otherwise.
+    stamps = registers(base, STAMP)
+    known = 0
+    target = 0
+    for j in range(16):
+        stamp = register_output(base, base_values, stamps[("stamp_q", j)])[1]
+        held = register_output(base, base_values, stamps[("result_stamp", j)])[1]
+        data = base_values.of(base.pins[stamps[("result_stamp", j)]]["D"][1])
+        differ = stamp ^ held
+        known |= differ
+        target |= differ & ~(data ^ stamp) & MASK
+    # The new gates of each bit sit at its result_data register, and finish
+    # reaches them through one new buffer in the middle of those registers,
+    # taken from the copy of finish whose driver is nearest. The buffer adds
+    # one load to that copy in place of sixteen.
+    flop_places = {k: base.places[endpoint[0]][:2] for k, endpoint in results.items()}
+    centre = (sum(p[0] for p in flop_places.values()) // 16, sum(p[1] for p in flop_places.values()) // 16)
+    finish = None
+    for net in sorted(base.driver):
+        if base.driver[net][0] == "PORT":
+            continue
+        value = base_values.of(net)
+        for inverted in (False, True):
+            candidate = ~value & MASK if inverted else value
+            if candidate & known == target & known:
+                x, y = base.places[base.driver[net][0]][:2]
+                rank = (inverted, abs(x - centre[0]) + abs(y - centre[1]), net)
+                if finish is None or rank < finish[0]:
+                    finish = (rank, net, inverted, candidate)
+    if finish is None:
+        raise SystemExit("eco_diff: read patch: no database net carries finish")
+    _, finish_net, finish_inverted, finish_value = finish
+    say(f"eco_diff: read patch: finish is {'the inverse of ' if finish_inverted else ''}net {finish_net}, "
+        f"{finish[0][1] / 1000:.1f} um from the result_data registers")
+
+    # Decode of lane address 5 on the addressed phase, from the command
+    # registers (outputs QN: the database holds scan flip-flops).
+    fields = registers(base, FIELD)
+    field_q = {key: register_output(base, base_values, inst) for key, inst in fields.items()}
+    counts = registers(new, COUNT)
+    if len(counts) != 128:
+        raise SystemExit(f"eco_diff: read patch: {len(counts)} count registers, expected 128")
+
+    def cell(master, pins, place=None):
+        entry = new_cell(f"{master}_ASAP7_75t_{READ_VT}", "read patch")
+        entry["pins"] = dict(pins)
+        entry["pins"]["Y"] = f"{entry['name']}_Y"
+        if place is not None:
+            entry["fixed_place"] = place
+        return entry["pins"]["Y"]
+
+    literal_nets = {}
+
+    def literal(key, polarity):
+        """Net of a command register bit (polarity True) or of its complement,
+        with an inverter made only where the register lacks that output."""
+        if (key, polarity) not in literal_nets:
+            net, value, inverted = field_q[key]
+            literal_nets[(key, polarity)] = net if polarity != inverted else cell("INVx1", {"A": net})
+        return literal_nets[(key, polarity)]
+
+    def true_net_of(key):
+        return literal(key, True)
+
+    def false_net_of(key):
+        return literal(key, False)
+    # not_address5 = !(field[0] & !field[1] & field[2]); another address is
+    # the bad input of the signature check (make eco-diff-bad)
+    not_address5 = cell("OR3x1", {pin: false_net_of(("field", b)) if address >> b & 1 else true_net_of(("field", b))
+                                  for b, pin in enumerate("ABC")})
+    not_select = {}
+    for phase in range(8):
+        literals = [false_net_of(("phase", b)) if phase >> b & 1 else true_net_of(("phase", b)) for b in range(3)]
+        not_select[phase] = cell("OR4x1", {"A": not_address5, "B": literals[0], "C": literals[1], "D": literals[2]})
+    finish_net = cell("INVx2" if finish_inverted else "BUFx4", {"A": finish_net}, centre)
+
+    # Expected signatures
+    def value(key):
+        return field_q[key][1]
+    address5 = MASK
+    for b in range(3):
+        address5 &= value(("field", b)) if address >> b & 1 else ~value(("field", b)) & MASK
+    read_endpoints = set()
+    for k, endpoint in sorted(results.items()):
+        count_not = {}
+        expected = 0
+        for phase in range(8):
+            inst = counts[(str(phase), k)]
+            net, count_value, inverted = register_output(new, new_values, inst)
+            if not inverted:
+                raise SystemExit(f"eco_diff: read patch: count register {inst} has Q")
+            # The count register is created under its own name, output net
+            # <name>_QN (resolve above)
+            count_not[phase] = created[inst]["pins"]["QN"]
+            select = address5
+            for b in range(3):
+                bit = value(("phase", b))
+                select &= bit if phase >> b & 1 else ~bit & MASK
+            expected |= select & count_value
+        pairs = [cell("OAI22x1", {"A1": not_select[2 * i], "A2": count_not[2 * i],
+                                  "B1": not_select[2 * i + 1], "B2": count_not[2 * i + 1]})
+                 for i in range(4)]
+        any_count = cell("OR4x1", {"A": pairs[0], "B": pairs[1], "C": pairs[2], "D": pairs[3]},
+                         flop_places[k])
+        old_net = base.pins[endpoint[0]][endpoint[1]][1]
+        next_state = cell("AO21x1", {"A1": finish_net, "A2": any_count, "B": old_net}, flop_places[k])
+        expected = base_values.of(old_net) | (finish_value & expected)
+        if expected != new_values.of(new.pins[endpoint[0]][endpoint[1]][1]):
+            raise SystemExit(f"eco_diff: read patch: result_data[{k}] differs from the patched netlist")
+        connections.append({"inst": endpoint[0], "pin": endpoint[1], "net": next_state})
+        read_endpoints.add(endpoint)
+    say(f"eco_diff: read patch: result_data[15:0] take the 1.1 next state ORed with the count of phase "
+        f"command_phase at address 5; signatures agree on all {WORDS} patterns")
+    return read_endpoints
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -294,6 +461,8 @@ def main():
     parser.add_argument("--edits", required=True, help="edit list, JSON")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", required=True, help="edit list for the layout session")
+    parser.add_argument("--read-address", type=int, default=5,
+                        help="lane address of the count in the read patch; another is a bad input")
     arguments = parser.parse_args()
 
     report = open(arguments.report, "w")
@@ -383,104 +552,174 @@ def main():
             if len(loads) == 1 and loads[0][0] != "PORT" and base.masters[loads[0][0]].startswith("BUF"):
                 by_value[value] = (base.pins[loads[0][0]]["Y"][1], True)
 
+    def port_net(port):
+        direction, net = base.ports[port]
+        loads = base.loads.get(net, [])
+        if len(loads) == 1 and loads[0][0] != "PORT" and base.masters[loads[0][0]].startswith("BUF"):
+            return base.pins[loads[0][0]]["Y"][1]
+        return net
+
     # New logic
-    created = {}
-    net_map = {}
-    counter = [0]
-    inverters = {}
+    # A net of the new logic reuses the database net of equal (or inverted)
+    # signature. A signature is no proof, so the result is proved below, and
+    # the cone of an endpoint that the proof does not settle is copied again
+    # whole ("strict"), with only register, macro and port outputs reused.
+    def build(strict):
+        created = {}
+        net_maps = {False: {}, True: {}}
+        counter = [0]
+        inverters = {}
 
-    def new_cell(master, source):
-        counter[0] += 1
-        name = f"{arguments.prefix}_{counter[0]}"
-        entry = {"name": name, "master": master, "source": source, "pins": {}}
-        created[name] = entry
-        return entry
+        def new_cell(master, source):
+            counter[0] += 1
+            name = f"{arguments.prefix}_{counter[0]}"
+            entry = {"name": name, "master": master, "source": source, "pins": {}}
+            created[name] = entry
+            return entry
 
-    def resolve(net):
-        if net in net_map:
+        def resolve(net, exact=False):
+            net_map = net_maps[exact]
+            if net in net_map:
+                return net_map[net]
+            value = new_values.of(net)
+            driver = new.driver.get(net)
+            if driver is not None and driver[0] == "PORT":
+                # An input port by its name, behind its port buffer
+                net_map[net] = port_net(driver[1])
+                return net_map[net]
+            is_new_register = driver is not None and driver[0] in new_registers
+            # A net that is constant on every pattern is no match.
+            reusable = not is_new_register and value not in (0, MASK) and (
+                not exact or driver is None or new.is_sequential(driver[0]))
+            if reusable and value in by_value:
+                net_map[net] = by_value[value][0]
+                return net_map[net]
+            inverted = ~value & MASK
+            if reusable and not exact and inverted in by_value:
+                source = by_value[inverted][0]
+                if source not in inverters:
+                    entry = new_cell("INVx1_ASAP7_75t_R", "inverter")
+                    entry["pins"] = {"A": source, "Y": f"{entry['name']}_Y"}
+                    inverters[source] = entry["pins"]["Y"]
+                net_map[net] = inverters[source]
+                return net_map[net]
+            if driver is None or driver[0] == "PORT":
+                raise SystemExit(f"eco_diff: net {net} has no database counterpart")
+            inst, pin = driver
+            if inst in new_registers:
+                if inst in created:
+                    return created[inst]["pins"][pin]
+                entry = {"name": inst, "master": new.masters[inst], "source": inst, "pins": {}}
+                created[inst] = entry
+            else:
+                entry = new_cell(new.masters[inst], inst)
+            for out_pin, (direction, out_net) in new.pins[inst].items():
+                if direction == "OUTPUT" and out_net != "-":
+                    net_map[out_net] = f"{entry['name']}_{out_pin}"
+                    entry["pins"][out_pin] = net_map[out_net]
+            if not new.is_sequential(inst):
+                for in_pin, (direction, in_net) in new.pins[inst].items():
+                    if direction == "INPUT":
+                        entry["pins"][in_pin] = resolve(in_net, exact)
             return net_map[net]
-        value = new_values.of(net)
-        driver = new.driver.get(net)
-        is_new_register = driver is not None and driver[0] in new_registers
-        if not is_new_register and value in by_value:
-            net_map[net] = by_value[value][0]
-            return net_map[net]
-        inverted = ~value & MASK
-        if not is_new_register and inverted in by_value:
-            source = by_value[inverted][0]
-            if source not in inverters:
-                entry = new_cell("INVx1_ASAP7_75t_R", "inverter")
-                entry["pins"] = {"A": source, "Y": f"{entry['name']}_Y"}
-                inverters[source] = entry["pins"]["Y"]
-            net_map[net] = inverters[source]
-            return net_map[net]
-        if driver is None or driver[0] == "PORT":
-            raise SystemExit(f"eco_diff: net {net} has no database counterpart")
-        inst, pin = driver
-        if inst in new_registers:
-            entry = {"name": inst, "master": new.masters[inst], "source": inst, "pins": {}}
-            created[inst] = entry
-        else:
-            entry = new_cell(new.masters[inst], inst)
-        for out_pin, (direction, out_net) in new.pins[inst].items():
-            if direction == "OUTPUT" and out_net != "-":
-                net_map[out_net] = f"{entry['name']}_{out_pin}"
-                entry["pins"][out_pin] = net_map[out_net]
-        if not new.is_sequential(inst):
-            for in_pin, (direction, in_net) in new.pins[inst].items():
-                if direction == "INPUT":
-                    entry["pins"][in_pin] = resolve(in_net)
-        return net_map[net]
 
-    for inst in new_registers:
-        outputs = [n for p, (d, n) in new.pins[inst].items() if d == "OUTPUT" and n != "-"]
-        if outputs:
-            resolve(outputs[0])
-        else:
-            entry = {"name": inst, "master": new.masters[inst], "source": inst, "pins": {}}
-            created[inst] = entry
-    connections = []
-    for endpoint in changed:
-        inst, pin = endpoint
-        target = resolve(new_endpoints[endpoint])
-        if inst in new_registers:
-            created[inst]["pins"][pin] = target
-        else:
-            connections.append({"inst": inst, "pin": pin, "net": target})
+        for inst in new_registers:
+            outputs = [n for p, (d, n) in new.pins[inst].items() if d == "OUTPUT" and n != "-"]
+            if outputs:
+                resolve(outputs[0])
+            else:
+                entry = {"name": inst, "master": new.masters[inst], "source": inst, "pins": {}}
+                created[inst] = entry
+        connections = []
+        read_endpoints = read_patch(changed, new, base, new_values, base_values, created, new_cell,
+                                    connections, say, arguments.read_address)
+        for endpoint in changed:
+            if endpoint in read_endpoints:
+                continue
+            inst, pin = endpoint
+            target = resolve(new_endpoints[endpoint], endpoint in strict)
+            if inst in new_registers:
+                created[inst]["pins"][pin] = target
+            else:
+                connections.append({"inst": inst, "pin": pin, "net": target})
 
-    # Old logic that no endpoint reads any more
-    loads = collections.defaultdict(set)
-    for net, load_list in base.loads.items():
-        loads[net].update(load_list)
-    for connection in connections:
-        old_net = base.pins[connection["inst"]][connection["pin"]][1]
-        loads[old_net].discard((connection["inst"], connection["pin"]))
-    for entry in created.values():
-        for pin, net in entry["pins"].items():
-            loads[net].add((entry["name"], pin))
+        # Old logic that no endpoint reads any more
+        loads = collections.defaultdict(set)
+        for net, load_list in base.loads.items():
+            loads[net].update(load_list)
+        for connection in connections:
+            old_net = base.pins[connection["inst"]][connection["pin"]][1]
+            loads[old_net].discard((connection["inst"], connection["pin"]))
+        for connection in connections:
+            loads[connection["net"]].add((connection["inst"], connection["pin"]))
+        for entry in created.values():
+            for pin, net in entry["pins"].items():
+                loads[net].add((entry["name"], pin))
 
-    removed = []
-    queue = [base.pins[c["inst"]][c["pin"]][1] for c in connections]
-    seen = set()
-    while queue:
-        net = queue.pop()
-        if net == "-" or net in seen or loads[net]:
-            continue
-        driver = base.driver.get(net)
-        if driver is None or driver[0] == "PORT":
-            continue
-        inst = driver[0]
-        if base.is_sequential(inst) or base.types[inst] != "CORE":
-            continue
-        outputs = [n for p, (d, n) in base.pins[inst].items() if d == "OUTPUT" and n != "-"]
-        if any(loads[n] for n in outputs):
-            continue
-        seen.update(outputs)
-        removed.append(inst)
-        for pin, (direction, in_net) in base.pins[inst].items():
-            if direction == "INPUT" and in_net != "-":
-                loads[in_net].discard((inst, pin))
-                queue.append(in_net)
+        removed = []
+        queue = [base.pins[c["inst"]][c["pin"]][1] for c in connections]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net == "-" or net in seen or loads[net]:
+                continue
+            driver = base.driver.get(net)
+            if driver is None or driver[0] == "PORT":
+                continue
+            inst = driver[0]
+            if base.is_sequential(inst) or base.types[inst] != "CORE":
+                continue
+            outputs = [n for p, (d, n) in base.pins[inst].items() if d == "OUTPUT" and n != "-"]
+            if any(loads[n] for n in outputs):
+                continue
+            seen.update(outputs)
+            removed.append(inst)
+            for pin, (direction, in_net) in base.pins[inst].items():
+                if direction == "INPUT" and in_net != "-":
+                    loads[in_net].discard((inst, pin))
+                    queue.append(in_net)
+        return created, connections, removed, inverters
+
+    def edited_netlist(created, connections, removed):
+        """The database netlist with the edits applied."""
+        edited = object.__new__(Netlist)
+        gone = set(removed)
+        edited.masters = {i: m for i, m in base.masters.items() if i not in gone}
+        edited.types = {i: t for i, t in base.types.items() if i not in gone}
+        edited.places = {}
+        edited.pins = collections.defaultdict(dict)
+        for inst, pins in base.pins.items():
+            if inst not in gone:
+                edited.pins[inst] = dict(pins)
+        edited.ports = dict(base.ports)
+        for entry in created.values():
+            edited.masters[entry["name"]] = entry["master"]
+            edited.types[entry["name"]] = "CORE"
+            outputs = functions.get(entry["master"], {})
+            for pin, net in entry["pins"].items():
+                edited.pins[entry["name"]][pin] = ("OUTPUT" if pin in outputs else "INPUT", net)
+        for connection in connections:
+            edited.pins[connection["inst"]][connection["pin"]] = ("INPUT", connection["net"])
+        edited.index()
+        return edited
+
+    strict = set()
+    for attempt in range(3):
+        created, connections, removed, inverters = build(strict)
+        edited = edited_netlist(created, connections, removed)
+        pairs = {e: (edited.pins[e[0]][e[1]][1], new_endpoints[e]) for e in changed}
+        unproven_edit = set(unproven_endpoints(edited, new, pairs, functions, arguments.work))
+        say(f"eco_diff: edit pass {attempt + 1}: {len(pairs)} changed endpoints, {len(unproven_edit)} not proven "
+            f"equal to the patched netlist, {len(strict)} cones copied whole")
+        if not unproven_edit:
+            break
+        if unproven_edit <= strict:
+            raise SystemExit(f"eco_diff: edited endpoints not proven: {sorted(unproven_edit)[:5]}")
+        strict |= unproven_edit
+    else:
+        raise SystemExit("eco_diff: the edit is not proven after three passes")
+    for endpoint in sorted(strict):
+        say(f"copied whole {endpoint[0]} {endpoint[1]}")
 
     # First places
     # A new register goes to the middle of the 1.1 registers of its module
@@ -516,7 +755,10 @@ def main():
     places = {}
     fixed = set()
     for entry in created.values():
-        if SEQUENTIAL.match(entry["master"]):
+        if "fixed_place" in entry:
+            places[entry["name"]] = tuple(entry["fixed_place"])
+            fixed.add(entry["name"])
+        elif SEQUENTIAL.match(entry["master"]):
             points = module_points.get(entry["name"].rsplit(".", 1)[0])
             if points:
                 places[entry["name"]] = (sum(p[0] for p in points) // len(points),

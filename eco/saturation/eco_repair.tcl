@@ -3,11 +3,13 @@
 # ============================================================================
 
 # One mode a session (ECO_MODE func or shift, ECO_SDC_FILE), from ECO_IN to
-# ECO_OUT. Nets that the edit left unchanged carry the parasitics extracted
-# from the 1.1 final route (ECO_SPEF, with the touched nets taken out), the
-# rest the global route's estimate. A cell of the 1.1 database keeps its
-# place. The repair may size it only where the new size is no wider, and
-# any wider size is taken back before placement.
+# ECO_OUT. Every net carries the global route's estimate. The extracted
+# parasitics of 1.1 are not read for the unchanged nets: once a SPEF is
+# read, a net that it lacks is timed with no wire at all, which hid the
+# long wires of the new nets from the repair (runs/18_saturation_read_patch.rst).
+# A cell of the 1.1 database keeps its place. The repair may size it only
+# where the new size is no wider, and any wider size is taken back before
+# placement.
 
 set repo [file normalize [file join [file dirname [info script]] .. ..]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,9 +35,6 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(ECO_SPEF)
-}
 
 proc eco_report {label} {
   foreach scene {slow fast} {
@@ -186,8 +185,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco_repair: $mode: $added cells added"
 
-# The parasitics of the nets that the repair changed are no longer those of
-# the file, so the report after the repair rests on estimates alone.
 estimate_parasitics -global_routing
 eco_report after
 eco_endpoints after
