@@ -86,12 +86,12 @@ ER-1   The plan routed only the touched nets on the     serious   The ECO edits 
        09, and cells added by a script that read the              about 40 minutes.
        database had open supply pins, because it had
        no connection rules.
-ER-2   Every free site of the final database holds a    serious   The ECO works on the database before fill. The   frozen check of
-       filler or decap cell. With every existing cell             ``[frozen]`` table excepts filler and decap      embarras_lin_saturation, logic
-       locked no new cell can be legalized, removing              cells with the reason, and the cells-added       cells added in
-       fill counts as removing cells of the frozen                target counts logic cells only.                  runs/17_saturation_eco.rst
-       design, and a refill adds 1,100 to 2,300 fill
-       cells against a cells-added target.
+ER-2   Every free site of the final database holds a    serious   The ECO works on the database before fill, and   frozen check of
+       filler or decap cell. With every existing cell             the cells-added target counts logic cells only.  embarras_lin_saturation, logic
+       locked no new cell can be legalized, removing              The sign-off's frozen check counts no filler or  cells added in
+       fill counts as removing cells of the frozen                decap cell and fails an exception that matches   runs/18_saturation_read_patch
+       design, and a refill adds 1,100 to 2,300 fill              no change, so the ``[frozen]`` table lists none  .rst
+       cells against a cells-added target.                        (runs/18_saturation_read_patch.rst).
 ER-3   The plan called the count exact with no free     serious   The specification states that a sample whose     bench ``saturated`` (counts
        order. A sample inside a preload window may                output is free may or may not count, and that    from a clear after the
        read the old word, which clips, or the new one,            the count of a phase is defined only from a      preload), doc/interface.rst

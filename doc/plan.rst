@@ -454,17 +454,26 @@ reduce it.
    0 at lane address 5, so the next state of ``result_data[k]`` becomes its
    1.1 next state ORed with ``finish``, the decode of lane address 5 and bit
    k of the addressed phase's count. That keeps the 1.1 read logic and adds
-   the 16 count multiplexers alone (109 cells). The comparison checks this
-   identity on its simulation patterns, and the sign-off's ``equiv`` proves
-   the final netlist against the patched netlist.
+   the 16 count multiplexers alone (109 cells). The count bits are the
+   second exception: their next state is built so that the core reset and
+   the clear enter at the last gate, with the all-ones prefix of the
+   increment in groups of four bits. The comparison checks both on its
+   simulation patterns, then proves every changed endpoint of the edited
+   netlist against the patched netlist with ABC and copies a cone whole
+   where that proof fails, and the sign-off's ``equiv`` proves the final
+   netlist against the patched netlist.
 5. The new cells are placed in free sites next to their connections with
    every existing cell locked, and only the new cells are legalized.
 6. The new flip-flops are hung on the nearest leaf of their lane's ungated
    register tree and stitched into the 16 chains, which stay within one flop
    of each other.
-7. flow/supply_pins.tcl connects the supplies of the new cells, setup and
-   hold are repaired on the new and changed paths, and the flow's own
-   detailed route, fill and GDS stages finish. This adds one detailed route
+7. flow/supply_pins.tcl connects the supplies of the new cells, and the
+   repair times every net on global route estimates. Setup is repaired at
+   every endpoint, hold only at the ECO's endpoints (the pins of the new
+   flip-flops, the pins that new cells drive and the registers on clock
+   leaves that took new flip-flops), and the design repair keeps 25 % of
+   slew and load margin on the ECO's nets. The flow's own detailed route,
+   fill and GDS stages finish. This adds one detailed route
    to ``make signoff``, about 40 minutes as in run 16.
 
 Routing only the touched nets of the routed database is avoided, because it

@@ -166,7 +166,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # pins held under its density limit. The strip blockage exists from the
 # floorplan to global placement, and the density is measured in either case.
 # Cells are only counted once they sit on rows, because global placement
-# leaves some overlap everywhere.
+# leaves some overlap everywhere. Only logic cells count, so that the check
+# also reads a routed database, such as the ECO's.
 set strip_width   4320
 set strip_density 40.0
 
@@ -212,6 +213,9 @@ dict for {lane inst} $tables {
   foreach other [$block getInsts] {
     set master [$other getMaster]
     if {[$master isBlock]} continue
+    # Tap, fill and decap cells are not logic: on a routed database they
+    # fill every free site of the strip.
+    if {[regexp {^(FILLER|DECAP|TAP)} [$master getName]]} continue
     set obox [$other getBBox]
     set cx [expr {([$obox xMin] + [$obox xMax]) / 2}]
     set cy [expr {([$obox yMin] + [$obox yMax]) / 2}]

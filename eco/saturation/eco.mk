@@ -73,6 +73,11 @@ BASE_RESULTS   = $(WORK_HOME)/results/asap7/embarras_lin/base
 ECO_LIBERTY    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(ECO_VT)_SS_*.lib*
 DUMP_NETLIST   = openroad -no_init -exit eco/$(ECO_NAME)/dump_netlist.tcl
 
+# Endpoints whose cones are copied whole from the start, with only register
+# and port outputs reused (none: eco_diff.py builds the counts' next state
+# itself and copies a cone whole only where its proof needs it).
+ECO_COPY_WHOLE =
+
 .PHONY: eco eco-diff eco-diff-bad eco-edit eco-repair eco-route
 
 $(ECO_WORK)/old_synth.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
@@ -90,7 +95,7 @@ $(ECO_WORK)/base.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
 $(ECO_WORK)/edits.tcl: $(ECO_WORK)/old_synth.txt $(ECO_WORK)/new_synth.txt $(ECO_WORK)/base.txt eco/$(ECO_NAME)/eco_diff.py
 	$(PYTHON_EXE) eco/$(ECO_NAME)/eco_diff.py --old $(ECO_WORK)/old_synth.txt --new $(ECO_WORK)/new_synth.txt \
 	  --base $(ECO_WORK)/base.txt --work $(ECO_WORK) \
-	  --liberty $(foreach ECO_VT,LVT RVT SLVT,"$(ECO_LIBERTY)") \
+	  --liberty $(foreach ECO_VT,LVT RVT SLVT,"$(ECO_LIBERTY)") --copy-whole '$(ECO_COPY_WHOLE)' \
 	  --edits $(ECO_WORK)/edits.json --tcl $@ --report $(ECO_WORK)/diff.txt
 
 eco-diff: eco-synth

@@ -19,6 +19,7 @@ the result against the patched netlist."""
 
 import argparse
 import collections
+import functools
 import glob
 import gzip
 import hashlib
@@ -319,7 +320,7 @@ def read_patch(changed, new, base, new_values, base_values, created, new_cell, c
         if match and endpoint[1] == "D" and int(match.group(1)) < 16:
             results[int(match.group(1))] = endpoint
     if not results:
-        return set()
+        return set(), None
     if sorted(results) != list(range(16)):
         raise SystemExit(f"eco_diff: read patch: changed result_data bits {sorted(results)}, expected 15:0")
 
@@ -393,6 +394,9 @@ def read_patch(changed, new, base, new_values, base_values, created, new_cell, c
             literal_nets[(key, polarity)] = net if polarity != inverted else cell("INVx1", {"A": net})
         return literal_nets[(key, polarity)]
 
+    def tap(net, invert=False):
+        return cell("INVx1", {"A": net}) if invert else net
+
     def true_net_of(key):
         return literal(key, True)
 
@@ -445,7 +449,127 @@ def read_patch(changed, new, base, new_values, base_values, created, new_cell, c
         read_endpoints.add(endpoint)
     say(f"eco_diff: read patch: result_data[15:0] take the 1.1 next state ORed with the count of phase "
         f"command_phase at address 5; signatures agree on all {WORDS} patterns")
-    return read_endpoints
+    shared = {"not_select": not_select, "address5": address5, "phase": {b: value(("phase", b)) for b in range(3)},
+              "cell": cell, "counts": counts, "tap": tap}
+    return read_endpoints, shared
+
+
+# ----------------------------------------------------------------------------
+# Next state of the counts
+# ----------------------------------------------------------------------------
+# The count of lane p takes
+#   keep & (count ^ (inc & all ones below bit k)),
+#   keep = !rst & !(start & kind == WRITE & phase == p & address == 5),
+#   inc  = clip & !(count == 65535),
+# with start = request_seen & !taken_q & !rst (core_handshake). The core
+# reset and the clear enter at the last gate. The patched netlist's cone,
+# copied as it is, put them six gates from the register, behind the 1.1
+# reset tree or write decode, and missed setup by 18 to 44 ps at SS.
+HANDSHAKE = {"request": re.compile(r"^u_core_handshake\.u_request_sync\.data_out"),
+             "taken": re.compile(r"^u_core_handshake\.taken_q"),
+             "kind0": re.compile(r"^u_cfg_handshake\.command_kind\\?\[0\\?\]"),
+             "kind1": re.compile(r"^u_cfg_handshake\.command_kind\\?\[1\\?\]"),
+             "rst": re.compile(r"^u_core_reset_stretch\.rst")}
+CLIP = re.compile(r"^g_lane\\?\[(\d)\\?\]\.u_lane\.u_interpolate\.sample_clipped")
+
+
+def count_patch(changed, new, base, new_values, base_values, created, shared, copies, module_centre, say):
+    cell = shared["cell"]
+    counts = shared["counts"]
+    endpoints = {}
+    for endpoint in changed:
+        match = COUNT.match(endpoint[0])
+        if match and endpoint[1] == "D":
+            endpoints[(int(match.group(1)), int(match.group(2)))] = endpoint
+    if not endpoints:
+        return set()
+    if len(endpoints) != 128:
+        raise SystemExit(f"eco_diff: count patch: {len(endpoints)} count registers changed, expected 128")
+    regs = {}
+    for key, pattern in HANDSHAKE.items():
+        found = [i for i in base.masters if pattern.match(i) and base.is_sequential(i)]
+        if len(found) != 1:
+            raise SystemExit(f"eco_diff: count patch: {len(found)} registers for {key}")
+        regs[key] = register_output(base, base_values, found[0])
+    clips = {}
+    for inst in new.masters:
+        match = CLIP.match(inst)
+        if match:
+            clips[int(match.group(1))] = inst
+
+    def pos(key):
+        net, value, inverted = regs[key]
+        return shared["tap"](net, inverted)
+
+    def neg(key):
+        net, value, inverted = regs[key]
+        return shared["tap"](net, not inverted)
+
+    # not_start_write = !(request_seen & !taken_q & kind == WRITE), once
+    not_start_write = cell("OR4x1", {"A": neg("request"), "B": pos("taken"), "C": pos("kind0"), "D": pos("kind1")})
+    value = {key: entry[1] for key, entry in regs.items()}
+    rst = value["rst"]
+    start_write = value["request"] & ~value["taken"] & ~value["kind0"] & ~value["kind1"] & MASK
+    rst_net, rst_value, rst_inverted = regs["rst"]
+
+    handled = set()
+    for lane in range(8):
+        centre = module_centre(endpoints[(lane, 0)][0])
+        # !rst from the copy of the reset tree nearest to the lane's registers
+        tap = min(copies[rst_net], key=lambda c: (abs(c[1][0] - centre[0]) + abs(c[1][1] - centre[1]), c[0]))[0]
+        not_rst = tap if rst_inverted else cell("INVx1", {"A": tap})
+        keep = cell("OA21x2", {"A1": not_start_write, "A2": shared["not_select"][lane], "B": not_rst})
+        keep = cell("BUFx4", {"A": keep})
+        count_not = [created[counts[(str(lane), k)]]["pins"]["QN"] for k in range(16)]
+        clip_net, clip_value, clip_inverted = register_output(new, new_values, clips[lane])
+        if not clip_inverted:
+            raise SystemExit(f"eco_diff: count patch: {clips[lane]} has Q")
+        clip = cell("INVx1", {"A": created[clips[lane]]["pins"]["QN"]})
+        # not_ones[k] = !(count[k-1:0] all ones), k = 1..16, in groups of
+        # four bits, three gates deep: a chain of fifteen OR2 gates took
+        # 600 ps at SS and missed setup by 8 ps at global route.
+        def any_of(nets):
+            if len(nets) == 1:
+                return nets[0]
+            return cell(f"OR{len(nets)}x1" if len(nets) > 2 else "OR2x2", dict(zip("ABCD", nets)))
+        group = [any_of(count_not[4 * g:4 * g + 4]) for g in range(4)]
+        prefix = {0: None, 1: group[0]}
+        for g in range(2, 5):
+            prefix[g] = any_of(group[:g])
+        not_ones = {}
+        for k in range(1, 17):
+            g, j = divmod(k, 4)
+            if j == 0:
+                not_ones[k] = prefix[g]
+            else:
+                nets = ([prefix[g]] if prefix[g] else []) + count_not[4 * g:4 * g + j]
+                not_ones[k] = any_of(nets)
+        not_inc = cell("NAND2x1", {"A": clip, "B": not_ones[16]})
+        inc = cell("INVx1", {"A": not_inc})
+        # expected signatures
+        select = shared["address5"]
+        for b in range(3):
+            bit = shared["phase"][b]
+            select &= bit if lane >> b & 1 else ~bit & MASK
+        keep_value = ~rst & ~(start_write & ~rst & select) & MASK
+        count_value = [register_output(new, new_values, counts[(str(lane), k)])[1] for k in range(16)]
+        ones = MASK
+        inc_value = clip_value & ~(functools.reduce(lambda a, b: a & b, count_value)) & MASK
+        for k in range(16):
+            toggle = inc if k == 0 else cell("NOR2x1", {"A": not_inc, "B": not_ones[k]})
+            bit = cell("XNOR2x1", {"A": count_not[k], "B": toggle})
+            d = cell("AND2x2", {"A": keep, "B": bit})
+            endpoint = endpoints[(lane, k)]
+            created[endpoint[0]]["pins"]["D"] = d
+            expected = keep_value & (count_value[k] ^ (inc_value & ones)) & MASK
+            ones &= count_value[k]
+            if expected != new_values.of(new.pins[endpoint[0]]["D"][1]):
+                raise SystemExit(f"eco_diff: count patch: lane {lane} bit {k} differs from the patched netlist")
+            handled.add(endpoint)
+    say(f"eco_diff: count patch: 128 count registers take keep & (count ^ increment), the reset and clear "
+        f"at the last gate; signatures agree on all {WORDS} patterns")
+    return handled
+
 
 # ----------------------------------------------------------------------------
 # Patch
@@ -461,6 +585,8 @@ def main():
     parser.add_argument("--edits", required=True, help="edit list, JSON")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", required=True, help="edit list for the layout session")
+    parser.add_argument("--copy-whole", default="",
+                        help="endpoints (pattern) whose cones are copied whole, with only register and port outputs reused")
     parser.add_argument("--read-address", type=int, default=5,
                         help="lane address of the count in the read patch; another is a bad input")
     arguments = parser.parse_args()
@@ -564,6 +690,28 @@ def main():
     # signature. A signature is no proof, so the result is proved below, and
     # the cone of an endpoint that the proof does not settle is copied again
     # whole ("strict"), with only register, macro and port outputs reused.
+    # Structural copies of each register and macro output: the output net and
+    # every net behind a chain of buffers from it, by the place of its driver.
+    copies = collections.defaultdict(list)
+    for net, (inst, pin) in sorted(base.driver.items()):
+        if inst == "PORT" or not base.is_sequential(inst):
+            continue
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            driver = base.driver[current][0]
+            copies[net].append((current, base.places[driver][:2]))
+            for load, load_pin in base.loads.get(current, []):
+                if load != "PORT" and base.masters[load].startswith("BUF"):
+                    queue.append(base.pins[load]["Y"][1])
+
+    def module_centre(inst):
+        points = [base.places[i][:2] for i in base.masters
+                  if base.is_sequential(i) and base.types[i] == "CORE" and i.rsplit(".", 1)[0] == inst.rsplit(".", 1)[0]]
+        if not points:
+            return None
+        return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
     def build(strict):
         created = {}
         net_maps = {False: {}, True: {}}
@@ -577,8 +725,10 @@ def main():
             created[name] = entry
             return entry
 
-        def resolve(net, exact=False):
-            net_map = net_maps[exact]
+        def resolve(net, exact=False, near=None):
+            # Copies made for an endpoint serve every endpoint of its module
+            # (the same place to take register outputs from).
+            net_map = net_maps[exact].setdefault(near, {})
             if net in net_map:
                 return net_map[net]
             value = new_values.of(net)
@@ -587,6 +737,15 @@ def main():
                 # An input port by its name, behind its port buffer
                 net_map[net] = port_net(driver[1])
                 return net_map[net]
+            if exact and driver is not None and driver[0] not in new_registers and new.is_sequential(driver[0]):
+                # A register output by its name, from the copy behind its
+                # buffers that is nearest to the endpoint's module
+                own = base.pins.get(driver[0], {}).get(driver[1])
+                if own is None:
+                    raise SystemExit(f"eco_diff: register output {driver[0]} {driver[1]} is not in the database")
+                if near is None:
+                    return own[1]
+                return min(copies[own[1]], key=lambda c: (abs(c[1][0] - near[0]) + abs(c[1][1] - near[1]), c[0]))[0]
             is_new_register = driver is not None and driver[0] in new_registers
             # A net that is constant on every pattern is no match.
             reusable = not is_new_register and value not in (0, MASK) and (
@@ -620,7 +779,7 @@ def main():
             if not new.is_sequential(inst):
                 for in_pin, (direction, in_net) in new.pins[inst].items():
                     if direction == "INPUT":
-                        entry["pins"][in_pin] = resolve(in_net, exact)
+                        entry["pins"][in_pin] = resolve(in_net, exact, near)
             return net_map[net]
 
         for inst in new_registers:
@@ -631,13 +790,18 @@ def main():
                 entry = {"name": inst, "master": new.masters[inst], "source": inst, "pins": {}}
                 created[inst] = entry
         connections = []
-        read_endpoints = read_patch(changed, new, base, new_values, base_values, created, new_cell,
-                                    connections, say, arguments.read_address)
+        read_endpoints, shared = read_patch(changed, new, base, new_values, base_values, created, new_cell,
+                                            connections, say, arguments.read_address)
+        count_endpoints = count_patch(changed, new, base, new_values, base_values, created, shared, copies,
+                                      module_centre, say) if shared else set()
         for endpoint in changed:
-            if endpoint in read_endpoints:
+            if endpoint in read_endpoints or endpoint in count_endpoints:
                 continue
             inst, pin = endpoint
-            target = resolve(new_endpoints[endpoint], endpoint in strict)
+            if endpoint in strict:
+                target = resolve(new_endpoints[endpoint], True, module_centre(inst))
+            else:
+                target = resolve(new_endpoints[endpoint])
             if inst in new_registers:
                 created[inst]["pins"][pin] = target
             else:
@@ -703,7 +867,8 @@ def main():
         edited.index()
         return edited
 
-    strict = set()
+    # Endpoints whose cones are copied whole from the start
+    strict = {e for e in changed if arguments.copy_whole and re.search(arguments.copy_whole, e[0])}
     for attempt in range(3):
         created, connections, removed, inverters = build(strict)
         edited = edited_netlist(created, connections, removed)

@@ -342,6 +342,45 @@ if {$stitched != [llength $flops]} {
 }
 puts "eco_edit: $stitched new flops stitched, chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, chain file $::env(ECO_CHAINS_OUT)"
 
+# Scan enable of the new flip-flops
+# The new flops that joined one scan enable net hang on one new buffer of
+# that net, at their middle, so that the net takes one load more and not up
+# to 17: with the flops on the net itself, the sign-off measured 0.41 ns of
+# slew on it against the limit of 0.32 ns. The repair legalizes the buffers.
+set se_groups [dict create]
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+  dict lappend se_groups [[[$flop findITerm SE] getNet] getName] $flop
+}
+set se_master [$db findMaster BUFx2_ASAP7_75t_R]
+set se_buffers 0
+dict for {net_name group} $se_groups {
+  incr se_buffers
+  set name eco_saturation_se_$se_buffers
+  set buffer [odb::dbInst_create $block $se_master $name]
+  set sx 0
+  set sy 0
+  foreach flop $group {
+    lassign [eco_center $flop] fx fy
+    incr sx $fx
+    incr sy $fy
+  }
+  set sx [expr {$sx / [llength $group]}]
+  set sy [expr {$sy / [llength $group]}]
+  set row [expr {max(0, min($row_count - 1, round(double($sy - $row_y) / $row_height)))}]
+  $buffer setOrient [[lindex [$block getRows] $row] getOrient]
+  $buffer setLocation [expr {$row_x + max(0, round(double($sx - $row_x) / $site_width)) * $site_width}] \
+    [expr {$row_y + $row * $row_height}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  set output [odb::dbNet_create $block ${name}_Y]
+  [$buffer findITerm Y] connect $output
+  foreach flop $group {
+    [$flop findITerm SE] disconnect
+    [$flop findITerm SE] connect $output
+  }
+}
+puts "eco_edit: scan enable of the new flops through $se_buffers new buffers"
+
 # ----------------------------------------------------------------------------
 # Supplies, global route of the changed nets, database
 # ----------------------------------------------------------------------------

@@ -75,6 +75,82 @@ proc eco_frozen {} {
 set frozen [eco_frozen]
 puts "eco_repair: [llength $frozen] cells of the 1.1 database kept in place"
 
+# ----------------------------------------------------------------------------
+# Endpoints and nets of the repair
+# ----------------------------------------------------------------------------
+# Setup is judged at every endpoint, since the new loads on 1.1 nets slow
+# 1.1 paths. Hold is judged only at the ECO's endpoints: the pins of the new
+# flip-flops, every register or macro pin that a new cell drives, and every
+# register on a clock leaf that took new flip-flops. Hold of the other
+# endpoints is a false path in this session. Judged on global route
+# estimates, 1.1's port register paths showed hold misses that its
+# extracted route ECO had closed, and the hold buffers that the repair put
+# on them near the south edge raised the static drop on VDD over its limit
+# (runs/18_saturation_read_patch.rst). The sign-off judges every endpoint.
+set new_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_master [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    dict set new_leaves [[$clock getNet] getName] 1
+  }
+}
+set old_endpoints {}
+set eco_endpoints 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock]} continue
+  set new_inst [expr {![dict exists $frozen_master [$inst getName]]}]
+  set clock [$inst findITerm CLK]
+  set on_new_leaf [expr {$clock ne "NULL" && [$clock getNet] ne "NULL" && [dict exists $new_leaves [[$clock getNet] getName]]}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {CLK clk}} continue
+    set new_driver 0
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![dict exists $frozen_master [[$other getInst] getName]]} {
+          set new_driver 1
+        }
+      }
+    }
+    if {$new_inst || $new_driver || $on_new_leaf} {
+      incr eco_endpoints
+    } else {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "eco_repair: no timing pin for [$iterm getName]"
+      }
+      lappend old_endpoints $pin
+    }
+  }
+}
+set_false_path -hold -to $old_endpoints
+puts "eco_repair: hold judged at $eco_endpoints endpoints of the ECO, [llength $old_endpoints] endpoints of 1.1 left out; setup judged at every endpoint"
+
+# Nets of the 1.1 database that no new cell touches are held while the
+# design repair runs, so that its slew and load margins act on the ECO's
+# nets alone.
+proc eco_hold_old_nets {hold} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set old 1
+    foreach iterm [$net getITerms] {
+      if {![dict exists $::frozen_master [[$iterm getInst] getName]]} {
+        set old 0
+        break
+      }
+    }
+    if {$old} {
+      $net setDoNotTouch $hold
+      incr count
+    }
+  }
+  return $count
+}
+
 # Cells of the 1.1 database that the repair made wider get their old size
 # back and are held from then on.
 proc eco_restore_sizes {} {
@@ -132,7 +208,12 @@ foreach inst [$block getInsts] {
 }
 
 if {$mode eq "func"} {
-  repair_design -verbose
+  # Slews after routing came out up to 15 % above the global route estimate
+  # on the ECO's nets (0.37 ns against the limit of 0.32 ns), so the design
+  # repair keeps 25 % of margin on them.
+  puts "eco_repair: [eco_hold_old_nets 1] nets of 1.1 held during the design repair"
+  repair_design -slew_margin 25 -cap_margin 25 -verbose
+  eco_hold_old_nets 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
     if {[eco_restore_sizes] == 0} break
