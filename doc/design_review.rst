@@ -162,13 +162,15 @@ it.
 Item   State   To be covered in the release run of 1.2 by
 =====  ======  ==================================================================
 ER-1   open    the ECO's sign-off run (routing, drc, lvs, grid, ir) from a clean
-               checkout, runs/17_saturation_eco.rst
-ER-2   open    frozen check of embarras_lin_saturation, logic cells added in
-               runs/17_saturation_eco.rst
+               checkout; run 18's development build passed them
+               (runs/18_saturation_read_patch.rst)
+ER-2   open    frozen check of embarras_lin_saturation, logic cells added;
+               run 18 passed frozen with 1,182 logic cells added
 ER-3   open    bench ``saturated`` (counts from a clear after the preload),
                doc/interface.rst section 6 row 25
-ER-4   open    changed endpoints' slack before and after in
-               runs/17_saturation_eco.rst, slack check of embarras_lin_saturation
+ER-4   open    changed endpoints' slack before and after, slack check of
+               embarras_lin_saturation; run 18 missed (``result_data[15]``
+               -6.2 ps at SS, runs/18_saturation_read_patch.rst)
 ER-5   open    CI coverage and mutants of embarras_lin_saturation, bench
                ``saturated`` (hold at its end)
 =====  ======  ==================================================================

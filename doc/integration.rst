@@ -284,3 +284,31 @@ s_axis out      earliest    308.3       504.6       167.6       261.1
 m_axis out      latest      599.9       630.0       305.4       319.7
 m_axis out      earliest    228.8       341.9       126.4       179.0
 ==============  ==========  ==========  ==========  ==========  ==========
+
+9. Release 1.2
+==============
+
+Release 1.2 adds the read-only SATURATED register of each phase at lane
+address 0x05 (doc/interface.rst, section 3.1) as an ECO on the 1.1 layout
+(doc/plan.rst, section 11). For chip integration it changes the following.
+
+* **Pins, outline and grid.** No pin is added, removed or moved; the outline,
+  the pin shapes and their order, and the supply straps on M8 and M9 are
+  those of 1.1. The sign-off's ``[frozen]`` check of
+  signoff/embarras_lin_saturation.toml compares them against the 1.1
+  database. The LEF abstract is unchanged apart from its obstructions, which
+  follow the routing.
+* **Registers.** A read of address 0x05 returns the phase's count of
+  clipped samples in bits 15:0, and a write of 0 clears it; a write of any
+  other value is answered with RANGE. Release 1.1 answered every command to
+  0x05 with RANGE.
+* **Scan.** The 136 new flip-flops join the 16 chains, which now hold 500 or
+  501 flip-flops each (492 or 493 in 1.1). The chain file of 1.2
+  (``embarras_lin_scan_chains.txt`` of ``make eco-views``) replaces that of
+  1.1, and tester patterns must be generated again from it.
+* **Timing models.** ``make eco-views`` writes the views of the ECO
+  database into build/views/saturation and checks them against the flat
+  block. They have not been made for a signed-off 1.2 database, so the
+  timing models of 1.1 and 1.2 are not compared yet. The new logic adds no
+  path to or from a port; the paths through the command crossing to
+  ``result_data`` and the scan chains are internal.

@@ -46,6 +46,7 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 15   15_port_clocks_cap..  routed, sign-off    +22.0    0         +3.0     0         0    8,877
 16   16_port_clocks_rel..  routed, sign-off    +20.2    0         +4.5     0         0    8,887
 17   17_saturation_eco     global route, ECO   +10.6    0         +8.0     --        --   --
+18   18_saturation_rea..   routed, sign-off    -21.9    -260.6    +2.5     0         0    --
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -88,7 +89,13 @@ and ``16_port_clocks_release.rst``, whose names the table shortens.
 Run 17 is the saturation count ECO of release 1.2 on the database of run 16,
 a development build. Its row gives the repair's figures at global route with
 the 1.1 parasitics on the unchanged nets, because no placement of the new
-cells has been routed to the end yet.
+cells has been routed to the end yet. Those figures hid the new nets' wire
+(runs/18_saturation_read_patch.rst, section 2). Run 18, a development build
+from a clean clone of 5531fab, rebuilt 1.1 (SIGNOFF PASS, but not run 16's
+database, since the machine's tools changed) and routed the ECO in five of
+seven attempts with its own read and count logic; its row gives the sign-off
+figures of attempt 6, whose setup misses are mostly on 1.1 endpoints. Its record is
+``18_saturation_read_patch.rst``.
 
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed

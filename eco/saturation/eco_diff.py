@@ -384,18 +384,22 @@ def read_patch(changed, new, base, new_values, base_values, created, new_cell, c
             entry["fixed_place"] = place
         return entry["pins"]["Y"]
 
-    literal_nets = {}
-
-    def literal(key, polarity):
-        """Net of a command register bit (polarity True) or of its complement,
-        with an inverter made only where the register lacks that output."""
-        if (key, polarity) not in literal_nets:
-            net, value, inverted = field_q[key]
-            literal_nets[(key, polarity)] = net if polarity != inverted else cell("INVx1", {"A": net})
-        return literal_nets[(key, polarity)]
+    # A 1.1 net that the patches read is taken through a buffer or an
+    # inverter of its own at the net's driver, so that the 1.1 net gains one
+    # pin and no wire: loads hung on the command and handshake registers
+    # themselves slowed 1.1 paths by up to 22 ps at SS.
+    taps = {}
 
     def tap(net, invert=False):
-        return cell("INVx1", {"A": net}) if invert else net
+        if (net, invert) not in taps:
+            place = base.places[base.driver[net][0]][:2]
+            taps[(net, invert)] = cell("INVx1" if invert else "BUFx2", {"A": net}, place)
+        return taps[(net, invert)]
+
+    def literal(key, polarity):
+        """Net of a command register bit (polarity True) or of its complement."""
+        net, value, inverted = field_q[key]
+        return tap(net, polarity == inverted)
 
     def true_net_of(key):
         return literal(key, True)

@@ -346,12 +346,14 @@ puts "eco_edit: $stitched new flops stitched, chains of [tcl::mathfunc::min {*}$
 # The new flops that joined one scan enable net hang on one new buffer of
 # that net, at their middle, so that the net takes one load more and not up
 # to 17: with the flops on the net itself, the sign-off measured 0.41 ns of
-# slew on it against the limit of 0.32 ns. The repair legalizes the buffers.
+# slew on it against the limit of 0.32 ns, and 0.38 ns behind a BUFx2, which
+# the design repair does not resize on a net that the modes hold constant.
+# The repair legalizes the buffers.
 set se_groups [dict create]
 foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
   dict lappend se_groups [[[$flop findITerm SE] getNet] getName] $flop
 }
-set se_master [$db findMaster BUFx2_ASAP7_75t_R]
+set se_master [$db findMaster BUFx6f_ASAP7_75t_R]
 set se_buffers 0
 dict for {net_name group} $se_groups {
   incr se_buffers

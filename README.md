@@ -32,24 +32,27 @@ records the run. Every run is listed in runs/README.rst.
 ## Targets and results
 
 Each target is given in the following table with the 1.1 figures of run 16
-(design commit 30b2bae). The block is flat, so its timing is the flat timing.
+(design commit 30b2bae) and the 1.2 figures of run 18, attempt 6, a
+development build that is not signed off (runs/18_saturation_read_patch.rst,
+scripts of commit 9c04601). The block is
+flat, so its timing is the flat timing.
 
 | Target | Limit | 1.1, run 16 | 1.2 | Source |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C) / TT / FF, 5 % OCV, 27 ps uncertainty, 904.22 ps | slack >= 0 | func +20.2 / +253.5 / +329.5 ps, shift +29.4 / +296.5 / +439.6 ps | not yet run | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +23.3 / +14.5 / +4.5 ps, both modes | not yet run | sign-off `slack` |
-| Port register window at SS | at most 45.2 ps | 38.3 ps | not yet run | sign-off `clocks` |
+| Setup at SS (0.63 V, 100 C) / TT / FF, 5 % OCV, 27 ps uncertainty, 904.22 ps | slack >= 0 | func +20.2 / +253.5 / +329.5 ps, shift +29.4 / +296.5 / +439.6 ps | missed: func -21.9 / +249.7 / +310.4 ps, shift -10.4 / +277.5 / +425.4 ps (33 and 3 endpoints at SS) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +23.3 / +14.5 / +4.5 ps, both modes | +25.6 / +12.7 / +2.5 ps, both modes | sign-off `slack` |
+| Port register window at SS | at most 45.2 ps | 38.3 ps | 42.2 ps | sign-off `clocks` |
 | Throughput, count in to sample out, transmit bus latency | 8 samples per cycle, at most 10 cycles, exactly 2 cycles | 8.000, 4, 2 | 8.000, 4, 2 (bench of the ECO configuration, RTL) | bench `workload` |
-| SLVT share of cells | at most 25 % | 0 % of 46,340 | not yet run | scripts/check_vt.tcl on the final database |
-| Starting utilization | 53 % | 52.85 % (317 rows) | not yet run | scripts/check_floorplan.tcl |
-| Outline | 2:1 rectangle | 179.82 x 89.91 um die (16,168 um2) | not yet run | sign-off `goals` |
-| Static IR drop per rail, 3 mW per table | 3 % | VDD 2.87 %, VSS 2.63 % | not yet run | sign-off `ir` |
-| Standard cells | planned 44,450 at synthesis, ceiling 90,000 | 44,450 synthesized, 41,436 logic, 46,869 placed | not yet run | sign-off `size`, `placement` |
-| ECO: existing logic cells moved, logic cells added (fill and decap excluded) | none, at most 2,800 | not applicable | not yet run | sign-off `frozen`, ECO run record |
-| Hold buffers | at most 1,500 | 1,395 | not yet run | scripts/hold_buffers.tcl |
-| Table macros | eight 64x64 1R1W | eight `fakeregfile_64x64`, 1,872.6 um2 | not yet run | sign-off `goals` |
-| DRC, LVS | clean | no marker judged, LVS clean, 0 router violations | not yet run | sign-off `drc`, `lvs`, `routing` |
-| Power at TT, bench `workload` | reported | 97.67 mW (72.8 mW in the tables) | not yet run | sign-off `power` |
+| SLVT share of cells | at most 25 % | 0 % of 46,340 | 0 % | scripts/check_vt.tcl on the final database |
+| Starting utilization | 53 % | 52.85 % (317 rows) | floorplan of 1.1, all floorplan targets met | scripts/check_floorplan.tcl |
+| Outline | 2:1 rectangle | 179.82 x 89.91 um die (16,168 um2) | same, sign-off `frozen` | sign-off `goals` |
+| Static IR drop per rail, 3 mW per table | 3 % | VDD 2.87 %, VSS 2.63 % | VDD 2.999 %, VSS 2.63 % | sign-off `ir` |
+| Standard cells | planned 44,450 at synthesis, ceiling 90,000 | 44,450 synthesized, 41,436 logic, 46,869 placed | 45,119 synthesized (patched copy), 42,058 logic, 48,040 placed | sign-off `size`, `placement` |
+| ECO: existing logic cells moved, logic cells added (fill and decap excluded) | none, at most 2,800 | not applicable | none moved, 41 removed, 1,182 added | sign-off `frozen`, ECO run record |
+| Hold buffers | at most 1,500 | 1,395 | not counted | scripts/hold_buffers.tcl |
+| Table macros | eight 64x64 1R1W | eight `fakeregfile_64x64`, 1,872.6 um2 | same | sign-off `goals` |
+| DRC, LVS | clean | no marker judged, LVS clean, 0 router violations | no marker judged, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing` |
+| Power at TT, bench `workload` | reported | 97.67 mW (72.8 mW in the tables) | 98.02 mW | sign-off `power` |
 
 ## What is closed and what is open
 
@@ -57,16 +60,25 @@ Release 1.1 closed every sign-off check in run 16, signoff/pending holds no
 row, `signoff lock` passes, and the RTL stands at its freeze (4ee7335).
 Release 1.2 adds the read-only SATURATED register of each phase
 (doc/interface.rst, section 3.1) as an ECO on the 1.1 database (doc/plan.rst,
-section 11). It is in progress and is not signed off. Its RTL, model and
-testbench patches pass the sign-off's lock, design, bench, coverage and
-mutants checks on the patched copy, and the ECO is scripted from the netlist
-comparison to the detailed route (runs/17_saturation_eco.rst). No attempt
-has a routed database yet: the copied read logic adds about 27,000 um of
-wire, 10 % of the block's, and the detailed route of the ECO needs far more
-passes than that of 1.1. The structure and placement of that logic are the
-open item. The sign-off of
-embarras_lin_saturation, its own checks, the views of 1.2 and the release
-run have not been run.
+section 11). It is not signed off. Its RTL, model and testbench patches pass
+the sign-off's lock, design, bench, coverage and mutants checks on the
+patched copy. In run 18 (runs/18_saturation_read_patch.rst) the ECO builds
+its own read and count logic, proves the edited netlist against the patched
+netlist, and routes with no violation. Its best sign-off (attempt 6) passed
+27 checks, the `[frozen]` check, `equiv`, `rtl`, `gatesim`, `ir`, `drc` and
+`lvs` among them, and every own check (scan shift through all 16 chains,
+floorplan, SLVT, four-state, clock gate, cells added). It failed `slack`
+(setup -21.9 ps at SS on 33 endpoints, most of them 1.1 lane write paths
+behind the handshake registers that the new logic also reads, with
+`result_data[15]` at -6.2 ps; -10.4 ps in shift mode at `result_data[16]`) and
+`electrical` (23 scan enable pins of the new flip-flops at up to 0.378 ns
+against 0.32 ns). Attempt 7, which the scripts after 9c04601 make, taps
+those registers through buffers at their drivers and drives the scan enable
+through BUFx6f; its detailed route had not converged when this was written.
+The VDD drop has 0.001 % of margin (2.999 %), and the 1.1 database that
+build/ makes on this machine is not run 16's (its VDD drop is 2.990 %). The
+views of 1.2 and the release run (`make signoff` from a clean checkout) have
+not been made.
 
 Known limitations: the table macro has a typical-only Liberty, so paths
 through the tables and the IR drop (3 mW per table assumed) are estimates.
