@@ -55,7 +55,7 @@ Attempt  Change                                      Edit    Repair       Router
          load margins on the ECO's nets                                   7, 7, 0                                         electrical (23 scan enable pins);
                                                                                                                           ir 2.999 %; 27 passed
 7        taps of 1.1 nets at their drivers, scan     1,009   126 + 24     18,873, 3,068, 1,999, 457, 341,     --          not run
-         enable buffers BUFx6f                                            262, 262, not ended
+         enable buffers BUFx6f                                            262, 262, 166, 157, 113, not ended
 =======  ==========================================  ======  ===========  ==================================  ==========  =====================================
 
 **Attempt 1.** The read patch replaced the copied read multiplexer of run 17
@@ -232,9 +232,10 @@ PASS 5 runs`` and ``ECO CELLS PASS``; the bad inputs of ``eco-cells``,
 ``eco-except`` and ``eco-diff`` failed as expected. The clock report
 (``make eco-clock-report``) ran and was not compared with 1.1's.
 
-Attempt 7 made 18,873, 3,068, 1,999, 457, 341, 262 and 262 violations in
-its first seven routing passes, against 18,178 to 7 in attempt 6, and had
-not ended when this record was written; it has no sign-off.
+Attempt 7 made 18,873, 3,068, 1,999, 457, 341, 262, 262, 166, 157 and 113
+violations in its first ten routing passes, against 18,178 to 0 in nine
+passes in attempt 6, and had not ended when this record was written; it has
+no sign-off.
 
 The bench of the ECO configuration is that of run 17: the run ``saturated``
 takes 1.98 s of the 9.9 s of all twelve runs on RTL and reaches the hold at
