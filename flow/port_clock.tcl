@@ -55,8 +55,18 @@ foreach inst $port_registers {
     }
   }
 }
-set port_registers [lsort -unique $port_registers]
-set port_followers [lsort -unique $port_followers]
+# Sorted by instance name: a handle's text holds its memory address, so an
+# order by handle differs from one session to the next, and with it the
+# halving of equal coordinates in port_clusters and the whole trunk layout.
+proc port_clock_by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+set port_registers [port_clock_by_name $port_registers]
+set port_followers [port_clock_by_name $port_followers]
 puts "port_clock: [llength $port_registers] port registers, [llength $port_followers] registers behind them"
 
 # ----------------------------------------------------------------------------
