@@ -310,44 +310,51 @@ address 0x05 (doc/interface.rst, section 3.1) as an ECO on the 1.1 layout
   database into build/views/saturation and checks them against the flat
   block (``make views-compare``); each corner's model is written in a
   session of its own. The models of 1.1 and 1.2 are compared in the
-  following table, in ps, from the views of this machine's rebuild of 1.1
-  and of the 1.2 database of run 19, release run B
-  (runs/19_saturation_release.rst). Input
-  figures are the setup and hold requirements at the port, output figures
-  the latest and earliest arrival after the clock edge at the clock pin.
-  The 1.1 views that chip integration holds are run 16's, which differ from
-  this rebuild's by up to 19.3 ps (``tx_out`` latest at SS).
+  following table, in ps, from the views of the 1.1 and 1.2 databases of run
+  20 (runs/20_deterministic_release.rst), as scripts/views_table.py prints
+  them (``python3 scripts/views_table.py build/views
+  build/views/saturation``). Input figures are the largest setup and hold
+  requirement at the port over the group's pins and both edges; output
+  figures are the latest and earliest clock-to-output delay at the
+  constraints' 10 fF load, interpolated in the model's load index. The 1.1
+  views that chip integration holds are run 16's, which differ from this
+  1.1 database's (runs/20_deterministic_release.rst, section 4).
 
   ==============  ========  ========  ========  ======  ========  ========  ======
   Group           Figure    SS 1.1    SS 1.2    Change  FF 1.1    FF 1.2    Change
   ==============  ========  ========  ========  ======  ========  ========  ======
-  adc_count in    setup     -73.1     -75.4     -2.3    -62.2     -63.0     -0.8
-  adc_count in    hold      143.0     146.1     +3.1    101.8     102.5     +0.7
-  tx_in in        setup     -65.8     -68.2     -2.4    -58.6     -60.1     -1.5
-  tx_in in        hold      155.4     156.6     +1.2    101.4     101.6     +0.2
-  s_axis in       setup     532.0     642.2     +110.2  251.2     308.7     +57.5
-  s_axis in       hold      25.3      22.3      -3.0    26.9      25.4      -1.5
-  m_axis in       setup     91.1      91.0      -0.1    31.8      31.5      -0.3
-  m_axis in       hold      -13.5     -13.0     +0.5    10.0      10.5      +0.5
-  adc_dither out  latest    453.1     454.2     +1.1    242.6     244.5     +1.9
-  adc_dither out  earliest  396.8     399.6     +2.8    216.6     218.1     +1.5
-  dout out        latest    533.0     538.4     +5.4    304.2     307.6     +3.4
-  dout out        earliest  434.4     438.9     +4.5    236.6     239.5     +2.9
-  tx_out out      latest    456.4     455.2     -1.2    235.3     235.7     +0.4
-  tx_out out      earliest  351.1     352.0     +0.9    193.1     193.9     +0.8
-  s_axis out      latest    525.4     519.5     -5.9    269.7     265.9     -3.8
-  s_axis out      earliest  505.3     498.2     -7.1    261.3     257.5     -3.8
-  m_axis out      latest    629.1     634.2     +5.1    319.6     321.3     +1.7
-  m_axis out      earliest  341.2     352.5     +11.3   178.5     184.8     +6.3
+  adc_count in    setup     -79.9     -81.0     -1.0    -62.4     -63.2     -0.8
+  adc_count in    hold      134.9     135.6     +0.7    89.5      90.0      +0.6
+  tx_in in        setup     -77.8     -79.8     -2.1    -60.5     -60.4     +0.2
+  tx_in in        hold      153.0     154.0     +1.1    95.0      95.7      +0.7
+  s_axis in       setup     489.8     511.7     +21.9   219.4     242.0     +22.7
+  s_axis in       hold      24.1      23.1      -1.0    25.4      25.3      -0.1
+  m_axis in       setup     90.8      90.6      -0.3    31.6      31.4      -0.2
+  m_axis in       hold      -13.3     -13.0     +0.3    10.3      10.4      +0.1
+  adc_dither out  latest    454.7     453.2     -1.4    243.7     244.8     +1.0
+  adc_dither out  earliest  394.6     396.3     +1.6    215.5     216.5     +1.0
+  dout out        latest    527.7     535.4     +7.7    301.3     306.0     +4.7
+  dout out        earliest  431.7     432.4     +0.7    236.3     237.2     +0.9
+  tx_out out      latest    437.3     439.3     +2.0    228.3     229.5     +1.2
+  tx_out out      earliest  351.8     352.4     +0.6    193.5     193.9     +0.4
+  s_axis out      latest    524.1     514.4     -9.8    269.3     263.8     -5.6
+  s_axis out      earliest  505.5     494.4     -11.1   261.2     255.7     -5.6
+  m_axis out      latest    627.8     633.5     +5.8    318.4     321.2     +2.7
+  m_axis out      earliest  340.4     352.3     +11.9   178.7     184.2     +5.5
   ==============  ========  ========  ========  ======  ========  ========  ======
 
-  The one change beyond the few ps that routing the block again gives is
-  the setup requirement of ``s_axis`` in, 110.2 ps more at SS (642.2 ps of
-  the 2.5 ns cfg_clk period): the request parser now accepts address 0x05,
-  and the ECO rebuilt the next state of six of its registers, which the
-  ``s_axis`` data reach. The requirement stays inside the block's
-  ``s_axis`` input budget, which the sign-off checks. Hold at the top
-  gets worse by at most 7.1 ps (``s_axis`` out earliest at SS, earlier in
-  1.2; ``adc_count`` in hold 3.1 ps more). No new flip-flop is on a path to
-  or from a port; the rebuilt request parser logic is on the ``s_axis`` in
-  paths.
+  The largest change is the setup requirement of ``s_axis`` in, 21.9 ps
+  more at SS (511.7 ps of the 2.5 ns cfg_clk period) and 22.7 ps more at
+  FF: the request parser now accepts address 0x05, and the ECO rebuilt the
+  next state of six of its registers, which the ``s_axis`` data reach. The
+  requirement stays inside the block's ``s_axis`` input budget, which the
+  sign-off checks. The other figures move by up to 11.9 ps, as routing the
+  block again gives. Hold at the top gets worse by at most 11.1 ps
+  on an output (``s_axis`` out earliest at SS, earlier in 1.2) and by at
+  most 1.1 ps on an input's hold requirement (``tx_in`` at SS). No new flip-flop is on a path to or from a port; the
+  rebuilt request parser logic is on the ``s_axis`` in paths.
+
+  The table of run 19 (1.2 of run B against the rebuild of 1.1 then) was
+  made by a reading of the models that was not kept, and its figures do not
+  match this script's on the same files (``s_axis`` in setup at SS 642.2 ps
+  there, 514.8 ps by this script on run B's 1.2 model); it is not used.
