@@ -154,22 +154,23 @@ SR-1   closed  bench ``cfg_reset`` and ``resets``
 SR-2   closed  bench ``cfg_reset``
 =====  ======  ==================================================================
 
-The items of the ECO review are closed by the release run of 1.2 (run 19,
-run B, runs/19_saturation_release.rst). Each is given in the following
-table with the check that covers it.
+The items of the ECO review are closed by the release run of 1.2 (run 20,
+runs/20_deterministic_release.rst, two clean clones with the same result;
+run 19's run B closed them first). Each is given in the following table
+with the check that covers it.
 
 =====  ======  ==================================================================
 Item   State   Covered by
 =====  ======  ==================================================================
-ER-1   closed  sign-off of embarras_lin_saturation in run B: routing, drc, lvs,
+ER-1   closed  sign-off of embarras_lin_saturation in run 20: routing, drc, lvs,
                grid and ir passed on the ECO routed by the flow's own stages
-ER-2   closed  ``frozen`` 9 of 9 in run B, 1,154 logic cells added against the
+ER-2   closed  ``frozen`` 9 of 9 in run 20, 1,157 logic cells added against the
                limit of 2,800 (``ECO CELLS PASS``)
 ER-3   closed  bench ``saturated`` (counts from a clear after the preload) in
-               run B's bench, gatesim and coverage, doc/interface.rst section 6
+               run 20's bench, gatesim and coverage, doc/interface.rst section 6
                row 25
 ER-4   closed  changed endpoints' slack before and after (``result_data[15:0]``
-               +47.6 to +49.6 ps at SS), sign-off ``slack`` of run B
+               +53.5 to +60.1 ps at SS), sign-off ``slack`` of run 20
 ER-5   closed  coverage and mutants of embarras_lin_saturation in CI and in run
-               B, bench ``saturated`` with the hold at its end
+               20, bench ``saturated`` with the hold at its end
 =====  ======  ==================================================================

@@ -364,8 +364,11 @@ section 3.1) as a functional ECO on the 1.1 database. The pins, outline,
 power grid, clock tree and the placement of every existing cell stay as in
 1.1, so the chip's floorplan and its timing against the block's views do not
 reopen. The RTL, testbench, model, golden data and scripts of 1.1 stay as
-they are, and ``make`` still builds release 1.1. The figures of 1.2 are
-those of runs/19_saturation_release.rst.
+they are, and ``make`` still builds release 1.1; the one change to its
+scripts since, in c392d29, orders the port register trunks of
+flow/port_clock.tcl by instance name, so that a clean build gives the same
+1.1 database each time (runs/20_deterministic_release.rst, section 2). The
+figures of 1.2 are those of runs/20_deterministic_release.rst.
 
 11.1 Change
 -----------

@@ -48,6 +48,7 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 17   17_saturation_eco     global route, ECO   +10.6    0         +8.0     --        --   --
 18   18_saturation_rea..   routed, sign-off    -21.9    -260.6    +2.5     0         0    --
 19   19_saturation_rel..   routed, sign-off    +14.3    0         +5.2     0         0    --
+20   20_deterministic..    routed, sign-off    +12.6    0         +3.5     0         0    --
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -101,7 +102,13 @@ figures of attempt 6, whose setup misses are mostly on 1.1 endpoints. Its record
 closed them on the routed database by swapping 83 1.1 cells to their low
 threshold twins, with no wire changed. Its release run B, ``make signoff`` from a
 clean clone of 72363bf, ended SIGNOFF PASS for both configurations and
-gives the row; its record is ``19_saturation_release.rst``.
+gives the row; its record is ``19_saturation_release.rst``. Run 20 ordered
+the port register trunks by instance name (c392d29), built ``make signoff``
+from two clean clones of that commit side by side, and got the same
+databases and sign-off figures from both: SIGNOFF PASS for both
+configurations, the ``lock`` check judged. It is the release run of 1.2 and
+gives the row; its record is ``20_deterministic_release.rst``, whose name
+the table shortens.
 
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed
@@ -138,6 +145,11 @@ Command                   Checkout                Time         Conditions
 ``make ci``               clean clone of 0bc613c  10 min 5 s   flow at 4 threads and function checks
                                                                at 3 jobs, beside a flow build
 platform CI               landing of 1.0          536 s        --
+``make ci``               clean clone of c392d29  381 s        through .ci/run with an empty HOME,
+                                                               19 steps passing, beside ``make
+                                                               views``
+``make signoff``          two clones of c392d29   10,272 s     clean clones, two at once at 8 threads
+                                                  10,294 s     each, run 20
 ``make views``            run 16's database       6 min 55 s   with ``make views-compare``, 4
                                                                threads, beside the hold buffer
                                                                breakdown and the pictures
