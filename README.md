@@ -30,7 +30,7 @@ replaces it.
 |---|---|---|---|---|
 | 1.0 | 8e4f49b | ce483b7 | run 11 (runs/11_release.rst) | SIGNOFF PASS, every own check passing |
 | 1.1 | 30b2bae | 24e3b82 | run 16 (runs/16_port_clocks_release.rst) | SIGNOFF PASS, every own check passing |
-| 1.2 | c392d29 | DOCS | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
+| 1.2 | c392d29 | 573aeb7 | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
 
 ## Targets and results
 
