@@ -4,11 +4,20 @@
 
 source /opt/signoff/sdc.tcl
 
+# Period of clk in ps: 904.22 (1,105.92 MHz) for releases 1.0 to 1.2. The
+# 1,228.8 MHz grade passes its own in CLK_PERIOD_PS, from grade/config.mk
+# in the flow and from its sign-off configuration's vars.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period_ps $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period_ps 904.22
+}
+
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk     -period 904.22 [get_ports clk]
+create_clock -name clk     -period $clk_period_ps [get_ports clk]
 create_clock -name cfg_clk -period 2500   [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -102,11 +111,11 @@ if {[llength $scan_loads]} {
     # scan_in reaches only scan data pins, which nothing reads while scan_en
     # is 0. Treat it as an asynchronous pin here and bound it to one clk
     # period. Its shift budget is checked in shift.sdc.
-    set_max_delay 904.22 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay $clk_period_ps -ignore_clock_latency -from [get_ports scan_in*]
     set_false_path -hold -from [get_ports scan_in*]
 
     # scan_out is not read in functional use, and is bounded the same way.
-    set_max_delay 904.22 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $clk_period_ps -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
 }
 
@@ -116,7 +125,7 @@ if {[llength $lockup_outputs]} {
     # A lock-up latch joins the configuration flip-flops of a chain to the
     # core ones, so its hop crosses between the asynchronous clocks. It
     # carries shift data only, but is bounded like the other crossings.
-    set_max_delay 904.22 -ignore_clock_latency -through $lockup_outputs
+    set_max_delay $clk_period_ps -ignore_clock_latency -through $lockup_outputs
     set_false_path -hold -through $lockup_outputs
 }
 
@@ -127,7 +136,7 @@ if {[llength $lockup_outputs]} {
 # rst_n is asynchronous and reaches only the two flip-flops of its reset
 # synchronizer. Bound the pin to them within one clk period and drop hold,
 # because the synchronizer takes up any removal miss.
-set_max_delay 904.22 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n is asynchronous in the same way, bounded to one cfg_clk period.
@@ -150,10 +159,10 @@ set core_reset_start  [get_cells {u_core_reset_stretch.rst*}]
 # path to one clk period without clock latency, so the word has settled
 # before the synchronized request lets the core sample it. The two clocks
 # are asynchronous, so the hold check of these paths has no meaning.
-set_max_delay 904.22 -ignore_clock_latency -from [concat $request_start $command_start] -to [get_clocks clk]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [concat $request_start $command_start] -to [get_clocks clk]
 set_false_path -hold -from [concat $request_start $command_start] -to [get_clocks clk]
 
 # The acknowledge, the held result word and the core reset go back from clk
 # to cfg_clk, with the same bound and for the same reason.
-set_max_delay 904.22 -ignore_clock_latency -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]
 set_false_path -hold -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]

@@ -4,6 +4,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Period of clk in ps: 904.22 (1,105.92 MHz) for releases 1.0 to 1.2. The
+# 1,228.8 MHz grade passes its own in CLK_PERIOD_PS, from grade/config.mk
+# in the flow and from its sign-off configuration's vars.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period_ps $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period_ps 904.22
+}
+
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
@@ -101,11 +110,11 @@ set result_start      [get_cells {u_core_control.result_*}]
 set core_reset_start  [get_cells {u_core_reset_stretch.rst*}]
 
 # Request and held command word, cfg_clk to clk, bounded to one clk period
-set_max_delay 904.22 -ignore_clock_latency -from [concat $request_start $command_start] -to [get_clocks clk]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [concat $request_start $command_start] -to [get_clocks clk]
 # Request and held command word, no hold check across the crossing
 set_false_path -hold -from [concat $request_start $command_start] -to [get_clocks clk]
 
 # Acknowledge, result word and core reset, clk to cfg_clk, bounded the same way
-set_max_delay 904.22 -ignore_clock_latency -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]
+set_max_delay $clk_period_ps -ignore_clock_latency -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]
 # Acknowledge, result word and core reset, no hold check across the crossing
 set_false_path -hold -from [concat $acknowledge_start $result_start $core_reset_start] -to [get_clocks cfg_clk]

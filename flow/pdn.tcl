@@ -22,7 +22,26 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 5.28 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8  -pitch 10.8 -offset 4.32
+
+# M8 pitch and phase
+# M8 straps are at most 2 um wide, so a stronger grid needs more of them.
+# PDN_M8_PITCH, PDN_M8_OFFSET and PDN_M8_STARTS_WITH move them off the 1.x
+# pitch of 10.8 um per pair, and their defaults keep the grid of releases
+# 1.0 to 1.2. VDD and VSS straps stay half a pitch apart. A VDD strap must
+# end at the top of the core, because the VDD straps on M9 reach up to it.
+# pdngen leaves an M8 strap that lies over any M6 strap without M5-M8
+# stacks, so only 10.8 and 5.4 um in the 1.x phase keep every strap fed.
+# The 1,228.8 MHz grade takes 5.4 um from 1.62 um, starting with GROUND.
+set m8_pitch 10.8
+if {[info exists ::env(PDN_M8_PITCH)]} { set m8_pitch $::env(PDN_M8_PITCH) }
+set m8_offset 4.32
+if {[info exists ::env(PDN_M8_OFFSET)]} { set m8_offset $::env(PDN_M8_OFFSET) }
+set m8_order {}
+if {[info exists ::env(PDN_M8_STARTS_WITH)]} { set m8_order [list -starts_with $::env(PDN_M8_STARTS_WITH)] }
+set m8_spacing [format %.3f [expr {$m8_pitch / 2.0 - 1.6}]]
+
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset {*}$m8_order
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 9.2  -pitch 21.6 -offset 4.32
 
 add_pdn_connect -grid core -layers {M1 M2}
