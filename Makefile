@@ -80,10 +80,12 @@ layout-png:
 
 # Hold buffers by the class of the endpoints they serve, on the final
 # database unless HOLD_ODB names another; HOLD_CORNER, HOLD_SPEF and
-# HOLD_CLASS add the clock hops of one class (scripts/hold_buffers.tcl)
+# HOLD_CLASS add the clock hops of one class (scripts/hold_buffers.tcl).
+# The count fails over HOLD_MAX, the target of every release.
 HOLD_ODB     ?= $(RESULTS)/6_final.odb
+HOLD_MAX     ?= 1500
 hold-buffers:
-	HOLD_ODB=$(HOLD_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+	HOLD_ODB=$(HOLD_ODB) HOLD_MAX=$(HOLD_MAX) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
 
 # README picture of the final database, cells coloured by lane
 readme-png:
@@ -109,3 +111,4 @@ clean-flow:
 -include flow/views.mk
 -include flow/checks_bad.mk
 -include eco/saturation/eco.mk
+-include grade/grade.mk

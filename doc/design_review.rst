@@ -8,10 +8,11 @@ Design review results
 
 The review findings of the plan (DR-1 to DR-12), a second set of cases
 worked through the plan and the requirements (SR-1 and SR-2) and the
-findings of the review of the saturation count ECO (ER-1 to ER-5) are listed
+findings of the reviews of the saturation count ECO (ER-1 to ER-5) and of
+the 1,228.8 MHz grade (GR-1 to GR-5) are listed
 below with their failing case, severity, fix and the test or run that covers
-each. Bench runs are named as in tb/README.rst (``+test=NAME``). Section 4
-gives the final state of every item.
+each. Bench runs are named as in tb/README.rst (``+test=NAME``). Section 5
+gives the state of every item.
 
 1. First review
 ===============
@@ -117,7 +118,34 @@ ER-5   CI ran only lock, design and bench of the ECO    minor     CI runs covera
                                                                   with the measured reason.
 =====  ===============================================  ========  ===============================================  ==============================
 
-4. Final state
+4. The 1,228.8 MHz grade
+========================
+
+The findings of the review of the grade's plan (release 1.3) are given in
+the following table.
+
+=====  ===============================================  ========  ===============================================  ==============================
+Item   Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ==============================
+GR-1   The port register window shrinks with the        serious   Trunk lead and cap derived from the 40.69 ps     sign-off ``clocks`` of
+       period to 40.69 ps, and 1.x's trunk cap with                window (27 and 33 ps); the window read on 1.2    embarras_lin_1228, window in
+       the sign-off's excess over the flow's estimate              at 813.80 ps before the tree is changed          the run record
+       reaches 42.4 ps.
+GR-2   Delay mapping at the new period would push the   serious   Area read at 813.80 ps before the mapping is     check_floorplan on the grade
+       synthesized area past the 6,389 um2 that 53 +/-            chosen; 1.x's mapping kept, since it gives the   in CI and in the release run
+       2 % start utilization allows in the outline.               same netlist (run 21)
+GR-3   Sign-off passes hold at 0, so the grade could    serious   Goal on ``hold_slack_ns`` of 0.006; hold buffer  sign-off goals of
+       release at 1.2's +3.5 ps at FF, and the fixes              budget by class before the tree (1,434);         embarras_lin_1228, hold buffer
+       for it cost hold buffers.                                  route ECO margin of 7 ps                         count by class
+GR-4   Useful skew on the read stage's capture          serious   No register skew; the table clock lead is        run 21 (stage slacks, skew
+       registers costs hundreds of hold buffers and               judged from the table pin slacks and kept at     room, table pins), sign-off
+       moves the register mean.                                   50 ps                                            ``slack`` and ``clocks``
+GR-5   The grade draws about 11 % more supply current   serious   Integration notes give the current per rail and  doc/integration.rst, from the
+       through the same M9 straps, so the chip's grid             per M9 strap beside 1.2's; drop-in for power     release run's ``ir`` outputs
+       share sized for 1.x may not hold.                          only where the chip's share is stated            (scripts/supply_current.py)
+=====  ===============================================  ========  ===============================================  ==============================
+
+5. Final state
 ==============
 
 The state of every item in the following table is that of the release
@@ -173,4 +201,21 @@ ER-4   closed  changed endpoints' slack before and after (``result_data[15:0]``
                +53.5 to +60.1 ps at SS), sign-off ``slack`` of run 20
 ER-5   closed  coverage and mutants of embarras_lin_saturation in CI and in run
                20, bench ``saturated`` with the hold at its end
+=====  ======  ==================================================================
+
+The items of the grade's review stay open until the grade's release run.
+Each is given in the following table with what has run so far.
+
+=====  ======  ==================================================================
+Item   State   Covered by
+=====  ======  ==================================================================
+GR-1   open    run 21: window 39.37 ps on 1.2 at 813.80 ps; the grade's
+               sign-off ``clocks`` has not run on a routed grade
+GR-2   open    run 21: 6,107 um2 at 813.80 ps, check_floorplan 53.38 % on the
+               grade's placement; the release run has not run
+GR-3   open    run 21: budget of 1,434 hold buffers; the goal has not been
+               judged on a routed grade
+GR-4   open    run 21: stage slacks, skew room and table pins; no skew used
+GR-5   open    run 21: 155.3 mA per rail at grade power on 1.2's placement;
+               the integration notes await the release run
 =====  ======  ==================================================================

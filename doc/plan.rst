@@ -509,3 +509,95 @@ existing logic cell moves and that at most 2,800 logic cells are added; a
 cell of 1.1 may change its master in place where the footprint stays (the
 repair's sizes that are no wider, and the threshold swaps of step 8). The
 release of the ECO database is 1.2.
+
+12. The 1,228.8 MHz grade
+=========================
+
+Release 1.3 is a second grade of release 1.2 for a converter that samples
+at 9.8304 GS/s, so ``clk`` runs at 1,228.8 MHz (813.80 ps). It is a new
+layout of 1.2's function with no RTL change, in the same outline, with the
+same pins in the same shapes, layers and order and the same M9 supply
+straps, so that the chip's floorplan and its routing to the block take
+either grade. Releases 1.1 and 1.2 stay as they are and are built beside it.
+
+12.1 What changes
+-----------------
+
+The grade differs from 1.2 in the items of the following table. Every other
+setting, script and constraint is 1.1's, read with the grade's values
+passed in (grade/config.mk). Each parameter that a 1.x script learned for
+the grade defaults to 1.x's value.
+
+============================  ====================  ====================
+Item                          Releases 1.1 and 1.2  Grade
+============================  ====================  ====================
+``clk`` period                904.22 ps             813.80 ps
+crossing bound                904.22 ps             813.80 ps
+port register window          45.21 ps              40.69 ps
+table power for the drop      3.0 mW                3.34 mW
+SLVT                          lane loops only       every path by slack
+port trunk lead, cap          28 ps, 34 ps          27 ps, 33 ps
+route ECO hold margin         2 ps                  7 ps
+M8 strap pitch per pair       10.8 um               5.4 um
+hold slack at FF (goal)       0                     +6 ps
+============================  ====================  ====================
+
+A register-to-register stage at SS gets 813.80 ps less 27 ps uncertainty,
+about 25 ps of flop setup and about 37 ps of late derate, which leaves about
+725 ps of logic and wire against 810 ps in 1.x. The table's clock-to-output
+(240 ps with its derate) takes a third of the read stage.
+
+12.2 Decisions
+--------------
+
+Release 1.2's final database was timed at 813.80 ps and read for drop at
+the grade's power before the grade was built (runs/21_grade_step1.rst). The
+figures that decided each setting are given in the following table.
+
+====================  ===========================================  =========================================
+Setting               Figure                                       Choice
+====================  ===========================================  =========================================
+synthesis mapping     same netlist at 813.80 as at 904.22 ps,      1.x's mapping, no further delay mapping
+                      6,107 um2, start utilization 53.38 %
+SLVT                  1.2 closes at SS with 8.64 % of cells on     every path under 20 ps after global
+                      SLVT, logic only; with flip-flops hold at    placement, logic only (flow/loop_vt.tcl),
+                      FF falls to -2.46 ps                         then R to L and L to SL on the routed
+                                                                   paths under 5 ps
+table clock lead      read address -36.8 ps misses more than the   50 ps, as 1.x
+                      read data -12.4 ps
+useful skew           scan data hold in shift 4.5 to 15.8 ps       none
+port trunk            window 39.37 ps at SS against 40.69 ps;      lead 27 ps, cap 33 ps
+                      1.x's cap of 34 ps read 37.8 to 39.4 ps
+hold margin           1.2 has 7 pins under 6 ps and 50 under       global repair 8 ps, route ECO 7 ps
+                      10 ps at FF
+grid                  1.2 at grade power: VDD 3.21 %, VSS 2.92 %;  M8 every 5.4 um from 1.62 um, GROUND
+                      with M8 at 5.4 um: 2.32 %, 1.89 %            first
+====================  ===========================================  =========================================
+
+SLVT is barred in synthesis and in the flow's repair, so its share follows
+the swaps alone. The route stage's swap looks cells up by the path's own
+instances (``ECO_VT_LOOKUP=object``); release 1.2's stage looks them up by
+name, which misses every instance whose name holds brackets, and stays so
+that 1.2 builds the same database.
+
+The hold buffer budget is derived from run 20's 1.1 database, the last
+fresh build of this flow: 7 table, 36 scan data, 768 port register (750
+and 18 for the 1 ps lower cap), 554 other, 49 mixed and about 20 for the
+route ECO's larger margin, 1,434 in all against the target of 1,500.
+
+12.3 Sign-off
+-------------
+
+The grade's sign-off configuration is signoff/embarras_lin_1228.toml. It
+includes the locked limits of the grade and passes the period to both
+constraint files. Its ``[frozen]`` table starts from release 1.2's final
+database and keeps the ports, pins, pin order and outline, and the M9 layer,
+so that the sign-off judges the drop-in. A goal holds hold slack to at least
+6 ps, since flat timing at a chip top takes 4 to 6 ps of hold from a block.
+
+``make signoff`` builds and signs off 1.1 and then 1.2 at ``NUM_CORES``
+threads, and the grade beside them at ``GRADE_CORES`` (7), each lane with
+its own log in build/signoff_logs. The grade's sign-off run waits for 1.2's
+final database, which its frozen check reads. ``make views`` writes the
+views of all three, and scripts/lef_compare.py requires the grade's LEF to
+equal 1.2's line for line.

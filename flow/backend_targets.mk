@@ -102,11 +102,12 @@ scan-shift:
 # ----------------------------------------------------------------------------
 # Release 1.1 alone: builds whatever is missing up to the GDS, then runs
 # every check even when an earlier one fails. The target fails if any of
-# them did. `make signoff` (eco/saturation/eco.mk) runs it and the ECO's.
+# them did. `make signoff` (grade/grade.mk) runs it, the ECO's and the
+# grade's.
 signoff-base: final
 	$(MAKE) --no-print-directory -k signoff-checks
 
-signoff-checks: signoff-run scan-shift clock-report check-floorplan check-vt-final fourstate clock-gate
+signoff-checks: signoff-run scan-shift clock-report check-floorplan check-vt-final fourstate clock-gate hold-buffers
 
 check-vt-final:
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(RESULTS)/6_final.odb

@@ -7,7 +7,7 @@
         check-placed-bad check-placed-bad-macro check-placed-bad-clock \
         check-placed-bad-supply check-placed-bad-sdc check-vt-bad \
         check-clock-report-bad check-scan-bad check-fourstate-bad \
-        check-clock-gate-bad check-supply-pins-bad
+        check-clock-gate-bad check-supply-pins-bad check-hold-buffers-bad
 
 BAD_DIR       ?= $(WORK_HOME)/checks_bad
 SCAN_BAD_ODB  ?= $(RESULTS)/6_final.odb
@@ -37,7 +37,8 @@ expect_failure = \
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
-checks-fail-once: checks-fail-once-placed check-clock-report-bad check-scan-bad check-fourstate-bad
+checks-fail-once: checks-fail-once-placed check-clock-report-bad check-scan-bad check-fourstate-bad \
+                  check-hold-buffers-bad
 
 # The ones that need no more than the flow through global placement
 checks-fail-once-placed: check-floorplan-bad check-placed-bad check-vt-bad check-supply-pins-bad \
@@ -88,6 +89,12 @@ check-vt-bad:
 # ----------------------------------------------------------------------------
 check-clock-report-bad:
 	@$(call expect_failure,clock_report_tree,CHECK_FAULT=tree CLOCK_REPORT_CORNER=slow $(CLOCK_CHECK) RUN_LOG_NAME_STEM=clock_report_tree,^clock_report: fault tree,clock_report: [0-9]+ cell pins hang on a clock port)
+
+# ----------------------------------------------------------------------------
+# Hold buffer count, against a target of 100
+# ----------------------------------------------------------------------------
+check-hold-buffers-bad:
+	@$(call expect_failure,hold_buffers_max,HOLD_ODB=$(HOLD_ODB) HOLD_MAX=100 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_bad,^total +[0-9]+,^hold_buffers: FAIL [0-9]+ hold buffers, over the target of 100$$)
 
 # ----------------------------------------------------------------------------
 # Simulations

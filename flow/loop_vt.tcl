@@ -7,11 +7,20 @@
 # their own Vt.
 estimate_parasitics -placement
 
-set loop_ends [get_pins -hierarchical {*u_adapt.loop_acc*/D *u_adapt.loop_hits*/D *u_adapt.write_word*/D}]
+# The 1,228.8 MHz grade opens the swap to every endpoint (VT_SWAP_ALL) and
+# swaps below a margin of its own (VT_SWAP_MARGIN, ps).
+set swap_all    [expr {[info exists ::env(VT_SWAP_ALL)] && $::env(VT_SWAP_ALL)}]
+set swap_margin [expr {[info exists ::env(VT_SWAP_MARGIN)] ? $::env(VT_SWAP_MARGIN) : 0}]
+set swap_passes [expr {[info exists ::env(VT_SWAP_PASSES)] ? $::env(VT_SWAP_PASSES) : 3}]
+if {$swap_all} {
+  set loop_ends {}
+} else {
+  set loop_ends [list -to [get_pins -hierarchical {*u_adapt.loop_acc*/D *u_adapt.loop_hits*/D *u_adapt.write_word*/D}]]
+}
 set swapped 0
 
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set failing [find_timing_paths -path_delay max -to $loop_ends -slack_max 0 \
+for {set pass 1} {$pass <= $swap_passes} {incr pass} {
+  set failing [find_timing_paths -path_delay max {*}$loop_ends -slack_max $swap_margin \
                  -group_path_count 4000 -endpoint_path_count 1]
   if {[llength $failing] == 0} {
     puts "loop_vt: pass $pass, no failing loop endpoints, $swapped cells on SLVT"

@@ -6,13 +6,14 @@ VIEWS_DIR     ?= $(CURDIR)/build/views
 VIEWS_RUN      = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl
 VIEWS_COMPARE  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_compare.tcl
 
-.PHONY: views views-compare
+.PHONY: views views-one views-compare
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # Each corner's model and each mode's SDC is written in a session of its own.
-views:
+# `make views` writes those of every release (grade/grade.mk).
+views-one:
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=model    VIEWS_CORNER=slow $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_model_slow
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_STEP=model    VIEWS_CORNER=fast $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_model_fast

@@ -75,9 +75,9 @@ sys.exit(bad)"
 
 results=build/flow/results/asap7/embarras_lin/base
 
-# The three lanes below run side by side on 15 cores. The function checks
-# keep 7 throughout, the flow takes 6, and the small steps run one at a time
-# on the rest. When the function checks end, 4 of their cores build and run
+# The lanes below run side by side on 15 cores. The function checks keep 7
+# throughout, the flow takes 6, and the small steps run one at a time on
+# the rest. The grade's flow takes 4 more once the patched copy exists. When the function checks end, 4 of their cores build and run
 # the clock gate check. When the flow ends, its cores and the small steps'
 # go to early sign-off, the scan simulation and the fail-once checks.
 signoff_jobs=${CI_SIGNOFF_JOBS:-7}
@@ -105,7 +105,7 @@ small_lane=$!
 # Function: lock, design, bench, coverage and mutants, then clock gates
 # ----------------------------------------------------------------------------
 # The saturation count ECO follows on the same cores, on its patched copy.
-function_steps="signoff_function clock_gate eco_source model_tests_saturation signoff_function_saturation clock_gate_saturation fourstate_saturation"
+function_steps="signoff_function clock_gate eco_source model_tests_saturation signoff_function_saturation clock_gate_saturation fourstate_saturation signoff_function_grade"
 (
   run_step signoff_function signoff_step embarras_lin "$signoff_jobs" --only lock,design,bench,coverage,mutants --out "$out/function"
   run_step clock_gate bash tests/clock_gate/run.sh
@@ -117,8 +117,25 @@ function_steps="signoff_function clock_gate eco_source model_tests_saturation si
     CLOCK_GATE_WORK="$PWD/build/clock_gate/saturation" bash tests/clock_gate/run.sh
   run_step fourstate_saturation env DESIGN_JSON=eco/saturation/design.json \
     FOURSTATE_WORK="$PWD/build/fourstate/saturation" bash tests/fourstate/run.sh
+  run_step signoff_function_grade signoff_step embarras_lin_1228 "$signoff_jobs" --only lock,design --out "$out/function_grade"
 ) &
 function_lane=$!
+
+# ----------------------------------------------------------------------------
+# Grade: synthesis, floorplan check and flow through global placement
+# ----------------------------------------------------------------------------
+# The grade's bench, coverage and mutants are release 1.2's, run above. Its
+# flow starts once the patched copy exists, on cores of its own.
+grade_results=build/flow/results/asap7/embarras_lin/grade
+grade_cores=${CI_GRADE_CORES:-4}
+grade_steps="grade_flow signoff_early_grade"
+(
+  while [ ! -f "$out/eco_source.status" ]; do sleep 5; done
+  run_step grade_flow make grade-flow-ci NUM_CORES="$grade_cores"
+  run_step signoff_early_grade signoff_step embarras_lin_1228 "$early_jobs" --early "$grade_results/3_3_place_gp.odb" \
+    --out "$out/early_grade"
+) &
+grade_lane=$!
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, early sign-off, floorplan and scan
@@ -151,6 +168,11 @@ done
 
 wait $flow_lane
 for name in $flow_steps; do
+  report "$name"
+done
+
+wait $grade_lane
+for name in $grade_steps; do
   report "$name"
 done
 

@@ -272,6 +272,15 @@ dict for {mix count} $mixes {
   puts "mixed chains reaching $mix: $count"
 }
 
+# Count against the target, when HOLD_MAX gives one
+if {[info exists ::env(HOLD_MAX)]} {
+  if {$hold_count > $::env(HOLD_MAX)} {
+    puts "hold_buffers: FAIL $hold_count hold buffers, over the target of $::env(HOLD_MAX)"
+    exit 1
+  }
+  puts "hold_buffers: PASS $hold_count hold buffers, within the target of $::env(HOLD_MAX)"
+}
+
 # ----------------------------------------------------------------------------
 # Register groups of each class
 # ----------------------------------------------------------------------------

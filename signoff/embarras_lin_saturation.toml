@@ -5,7 +5,7 @@
 include  = "signoff/embarras_lin.limits.toml"
 name     = "embarras_lin_saturation"
 design   = "eco/saturation/design.json"
-patience = 2                    # 44,450 cells at synthesis, flat, with eight macros
+patience = 2                    # 45,119 cells at synthesis, flat, with eight macros
 
 [files]
 synth = "build/flow/results/asap7/embarras_lin/saturation/1_2_yosys.v"

@@ -220,11 +220,11 @@ ECO_DESIGN     = eco/$(ECO_NAME)/design.json
 # Logic cells added: at most twice the upper estimate of 1,400
 ECO_MAX_ADDED  = 2800
 
-.PHONY: eco-views eco-png eco-except-bad signoff eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
-        eco-check-vt eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except eco-except-list
+.PHONY: eco-views eco-png eco-except-bad signoff-releases eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
+        eco-check-vt eco-hold-buffers eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except eco-except-list
 
 eco-signoff-checks: eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan eco-check-vt \
-                    eco-fourstate eco-clock-gate eco-cells
+                    eco-fourstate eco-clock-gate eco-cells eco-hold-buffers
 
 eco-signoff-run:
 	signoff run signoff/embarras_lin_saturation.toml -j $(NUM_CORES) --record
@@ -239,6 +239,9 @@ eco-clock-report:
 
 eco-check-floorplan:
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan ODB_FILE=$(ECO_ODB)
+
+eco-hold-buffers:
+	$(MAKE) --no-print-directory hold-buffers FLOW_VARIANT=$(ECO_NAME)
 
 eco-check-vt:
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt ODB_FILE=$(ECO_ODB)
@@ -290,14 +293,19 @@ eco-except-bad: $(ECO_WORK)/edits.tcl
 	@$(call expect_failure,eco_except,$(MAKE) --no-print-directory eco-except EXCEPT_TOML=$(ECO_WORK)/bad_except.toml,removed cells are not in,not in the .frozen. exceptions)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: release 1.1, then the ECO
+# Sign-off of releases 1.1 and 1.2: release 1.1, then the ECO
 # ----------------------------------------------------------------------------
 # Every check of both runs even when an earlier one fails; the target fails
-# if any of them did.
-signoff: $(BASE_STAMP)
-	@status=0; \
+# if any of them did. ECO_DONE marks the finished ECO database, which the
+# grade's frozen check starts from (grade/grade.mk).
+ECO_DONE       = $(ECO_RESULTS)/eco.done
+
+signoff-releases: $(BASE_STAMP)
+	@rm -f $(ECO_DONE); \
+	status=0; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	if $(MAKE) --no-print-directory eco eco-except; then \
+	  touch $(ECO_DONE); \
 	  $(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
 	else \
 	  status=1; \
@@ -310,4 +318,4 @@ eco-png:
 
 # Hand-off views of the ECO database, and their check against it
 eco-views:
-	$(MAKE) --no-print-directory views views-compare FLOW_VARIANT=$(ECO_NAME) VIEWS_DIR=$(CURDIR)/build/views/$(ECO_NAME)
+	$(MAKE) --no-print-directory views-one views-compare FLOW_VARIANT=$(ECO_NAME) VIEWS_DIR=$(CURDIR)/build/views/$(ECO_NAME)

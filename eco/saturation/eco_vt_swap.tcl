@@ -71,10 +71,18 @@ proc vt_is_clock_cell {inst} {
   return 0
 }
 
-# The low threshold twin of a regular threshold master, or ""
+# The next faster twin of a master, or "". ECO_VT_STEPS pairs a threshold
+# flavor with the one it moves to: R to L for release 1.2, and L to SL as
+# well for the 1,228.8 MHz grade.
+set vt_steps [expr {[info exists ::env(ECO_VT_STEPS)] ? $::env(ECO_VT_STEPS) : "R L"}]
 proc vt_twin {master} {
   set name [$master getName]
-  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} twin]} {
+  set twin ""
+  foreach {from to} $::vt_steps {
+    if {[regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" twin]} break
+    set twin ""
+  }
+  if {$twin eq ""} {
     return ""
   }
   set other [[ord::get_db] findMaster $twin]
@@ -86,6 +94,12 @@ proc vt_twin {master} {
 
 # The paths' cells are gathered before any other timing query: a query of
 # hold slack updates the timing and frees the path ends found before it.
+# Release 1.2's stage looks them up by name, which misses every instance
+# whose name holds brackets (the lane flops and some buffers). It stays so
+# for 1.2's repeatable build, and ECO_VT_LOOKUP=object (the grade) takes
+# the path's own instances instead.
+set lookup_objects [expr {[info exists ::env(ECO_VT_LOOKUP)] && $::env(ECO_VT_LOOKUP) eq "object"}]
+set objects [dict create]
 set swapped {}
 for {set pass 1} {$pass <= 12} {incr pass} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -96,7 +110,12 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   foreach end $ends {
     foreach point [get_property $end points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne ""} {
+      if {$cell eq ""} continue
+      if {$lookup_objects} {
+        set name [[sta::sta_to_db_inst $cell] getName]
+        dict set objects $name $cell
+        lappend names $name
+      } else {
         lappend names [get_full_name $cell]
       }
     }
@@ -109,13 +128,22 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     set twin [vt_twin [$inst getMaster]]
     if {$twin eq "" || [vt_is_clock_cell $inst]} continue
     set hold_ok 1
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set out [sta::find_pin [$iterm getName]]
-      if {$out eq "" || $out eq "NULL"} continue
-      set slack [get_property $out slack_min]
-      if {$slack ne "" && $slack ne "INF" && $slack < $guard} {
-        set hold_ok 0
+    if {$lookup_objects} {
+      foreach out [get_pins -quiet -of_objects [dict get $objects $name] -filter "direction == output"] {
+        set slack [get_property $out slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $guard} {
+          set hold_ok 0
+        }
+      }
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set out [sta::find_pin [$iterm getName]]
+        if {$out eq "" || $out eq "NULL"} continue
+        set slack [get_property $out slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $guard} {
+          set hold_ok 0
+        }
       }
     }
     if {$hold_ok} {
@@ -125,7 +153,12 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   if {[dict size $chosen] == 0} break
   dict for {name twin} $chosen {
     # One Liberty cell of the name; each corner takes its own library's
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    if {$lookup_objects} {
+      set cell [dict get $objects $name]
+    } else {
+      set cell [get_cells $name]
+    }
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
     lappend swapped "$name $twin"
   }
   puts [format "eco_vt_swap: %s pass %d: %d paths under the margin, %d cells swapped" $mode $pass $count [dict size $chosen]]

@@ -1,0 +1,55 @@
+# ============================================================================
+# config.mk : flow settings of the 1,228.8 MHz grade (release 1.3)
+# ============================================================================
+
+# Release 1.1's settings and scripts, with release 1.2's RTL (the patched
+# copy that `make eco-source` writes) and the grade's clock. Every setting
+# below that differs from 1.x is the grade's own; doc/plan.rst section 12
+# gives the figures that decided it.
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../flow/config.mk
+
+GRADE_SOURCE_DIR      := $(REPO_DIR)/build/eco/saturation
+export VERILOG_FILES   = $(GRADE_SOURCE_DIR)/rtl/embarras_lin_pkg.sv \
+                         $(filter-out %/embarras_lin_pkg.sv,$(sort $(wildcard $(GRADE_SOURCE_DIR)/rtl/*.sv)))
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+# constraints/func.sdc and shift.sdc read the period of clk from here.
+export CLK_PERIOD_PS           = 813.80
+export ABC_CLOCK_PERIOD_IN_PS  = 813.80
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Twice as many M8 straps as 1.x, on the same M9 straps. At the grade's
+# 108.7 mW release 1.2's grid drops 3.21 % on VDD and 2.92 % on VSS, and
+# this one about 2.32 % and 1.89 % on the same placement.
+export PDN_M8_PITCH            = 5.4
+export PDN_M8_OFFSET           = 1.62
+export PDN_M8_STARTS_WITH      = GROUND
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Cells of every path under the margin after global placement take their
+# SLVT twins (flow/loop_vt.tcl), not only those of the lane loops.
+export VT_SWAP_ALL             = 1
+export VT_SWAP_MARGIN          = 20
+export VT_SWAP_PASSES          = 3
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Hold is kept 6 ps at FF after extraction by the route ECO, which repairs
+# to 7 ps on the extracted route in place of 1.x's 2 ps. Release 1.2 has 7
+# register pins under 6 ps and 50 under 10 ps at FF, so this costs a few
+# tens of buffers, where a larger margin in the global repair would reach
+# every repaired endpoint.
+export ECO_HOLD_MARGIN         = 7
+
+# The sign-off holds port registers within 40.69 ps of the mean (5 % of the
+# period), against 45.21 ps in 1.x. 1.1 and 1.2 read 37.8 and 39.4 ps
+# with a 34 ps cap, so the cap and the lead come down by 1 ps.
+export PORT_CLOCK_LEAD_PS      = 27
+export PORT_CLOCK_MAX_LEAD_PS  = 33

@@ -1,0 +1,139 @@
+# ===========================================================================
+# embarras_lin_1228.toml : sign-off of the 1,228.8 MHz grade
+# ===========================================================================
+
+include  = "signoff/embarras_lin_1228.limits.toml"
+name     = "embarras_lin_1228"
+design   = "grade/design.json"
+patience = 2                    # 45,119 cells at synthesis, flat, with eight macros
+
+[files]
+synth = "build/flow/results/asap7/embarras_lin/grade/1_2_yosys.v"
+odb   = "build/flow/results/asap7/embarras_lin/grade/6_final.odb"
+gds   = "build/flow/results/asap7/embarras_lin/grade/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Table macro
+# ---------------------------------------------------------------------------
+
+# The platform's Verilog for it has other ports and ORs its writes, so the
+# project's own 1R1W model stands in. LEF and Liberty are the platform's.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+# Both constraint files take the period of clk from CLK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "813.80" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "813.80" }
+
+# ---------------------------------------------------------------------------
+# Unbudgeted inputs
+# ---------------------------------------------------------------------------
+
+# Clocks, asynchronous resets and scan pins have no port budget in the
+# functional mode, but they are driven and loaded like every other pin.
+[[timing.port]]
+name   = "*clk"
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*rst_n"
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name    = "scan_*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each raw reset pin reaches only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cfg_handshake.request*", "u_core_handshake.acknowledge*"]
+gated_by = ["u_core_reset_stretch.rst*", "u_cfg_reset_stretch.rst*"]
+reason   = "four-phase request and acknowledge of the command crossing, whose stages clear with their own domain's stretched reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_stretch.rst*"]
+reason = "the stretched core reset, which holds s_axis_tready low on the configuration side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_handshake.command_*"]
+reason = "held command word, sampled by the core only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_control.result_*"]
+reason = "held result word, sampled by the configuration side only after its synchronized acknowledge rises"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched during implementation"
+
+# The chain that holds the configuration flip-flops enters the core domain
+# through one lock-up latch.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latch where a scan chain changes clock domain"
+
+# ---------------------------------------------------------------------------
+# Drop-in for release 1.2
+# ---------------------------------------------------------------------------
+
+# The grade is a new layout of release 1.2's function. It keeps what the
+# chip's floorplan and its routing to the block hold: the ports, their pin
+# shapes, layers and order, the outline and the M9 supply straps, which are
+# the chip's feed points. Cells, clock tree and M1 to M8 are its own.
+[frozen]
+start  = "build/flow/results/asap7/embarras_lin/saturation/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "pin-compatible grade of release 1.2, placed, clocked and routed afresh at 813.80 ps"
+
+# ---------------------------------------------------------------------------
+# Hold at the chip top
+# ---------------------------------------------------------------------------
+
+# Flat timing at a chip top takes 4 to 6 ps of hold from a block, so the
+# grade keeps 6 ps at FF.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
