@@ -25,7 +25,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: ci synth floorplan global-place place flow-ci \
-        check-floorplan check-placed check-vt clock-gate hold-buffers layout-png readme-png \
+        check-floorplan check-placed check-vt clock-gate hold-buffers leakage layout-png readme-png \
         clean-synth clean-floorplan clean-place clean-flow
 
 # ----------------------------------------------------------------------------
@@ -86,6 +86,12 @@ HOLD_ODB     ?= $(RESULTS)/6_final.odb
 HOLD_MAX     ?= 1500
 hold-buffers:
 	HOLD_ODB=$(HOLD_ODB) HOLD_MAX=$(HOLD_MAX) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+
+# Leakage power at SS by threshold flavour, on the final database unless
+# LEAKAGE_ODB names another
+LEAKAGE_ODB  ?= $(RESULTS)/6_final.odb
+leakage:
+	LEAKAGE_ODB=$(LEAKAGE_ODB) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/leakage.tcl RUN_LOG_NAME_STEM=leakage
 
 # README picture of the final database, cells coloured by lane
 readme-png:

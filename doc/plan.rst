@@ -596,7 +596,7 @@ so that the sign-off judges the drop-in. A goal holds hold slack to at least
 6 ps, since flat timing at a chip top takes 4 to 6 ps of hold from a block.
 
 ``make signoff`` builds and signs off 1.1 and then 1.2 at ``NUM_CORES``
-threads, and the grade beside them at ``GRADE_CORES`` (7), each lane with
+threads, and the grade beside them at ``GRADE_CORES`` (6), each lane with
 its own log in build/signoff_logs. The grade's sign-off run waits for 1.2's
 final database, which its frozen check reads. ``make views`` writes the
 views of all three, and scripts/lef_compare.py requires the grade's LEF to

@@ -250,8 +250,17 @@ foreach entry $trunks {
   lappend chains [expr {max(1, round(($target - $arrival - $::env(PORT_CLOCK_TRUNK_PS)) / $step))}]
 }
 
+# A trunk whose earliest register sits right at the cap can swing between
+# two chain lengths from pass to pass, and the last pass then decides. With
+# PORT_CLOCK_KEEP_BEST (the 1,228.8 MHz grade), every length measured is
+# kept, and one more pass builds, for each trunk, the one nearest the target
+# lead within the cap.
+set keep_best  [expr {[info exists ::env(PORT_CLOCK_KEEP_BEST)] && $::env(PORT_CLOCK_KEEP_BEST)}]
+set measured   [dict create]
+set last_pass  5
 set delay_count 0
-for {set pass 1} {$pass <= 5} {incr pass} {
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
+  set built $chains
   set index 0
   foreach entry $trunks hook $hooks length $chains {
     lassign $entry trunk_cell pins centre
@@ -293,6 +302,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   set register_mean [port_clock_arrival $register_pins]
   set target [expr {$register_mean - $::env(PORT_CLOCK_LEAD_PS)}]
   set next_chains {}
+  set trunk_index 0
   foreach entry $trunks hook $hooks length $chains {
     lassign $entry trunk_cell pins centre
     lassign $hook net driver arrival distance
@@ -302,6 +312,8 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     set lead_max [expr {$register_mean - $earliest}]
     puts [format "port_clock: pass %d %-26s from %-26s %5.1f um, %2d delay buffers, %5.1f ps ahead, at most %5.1f" \
             $pass [$trunk_cell getName] [$driver getName] $distance $length $lead $lead_max]
+    dict set measured $trunk_index $length [list $lead $lead_max]
+    incr trunk_index
 
     # The mean lead goes to its target, as long as no register of the trunk
     # leads by more than PORT_CLOCK_MAX_LEAD_PS.
@@ -312,6 +324,32 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     lappend next_chains $next
   }
   set chains $next_chains
+
+  if {$keep_best && $pass == 5} {
+    set best_chains {}
+    dict for {trunk_index lengths} $measured {
+      set best_length ""
+      set best_error  1e9
+      dict for {length figures} $lengths {
+        lassign $figures lead lead_max
+        if {$lead_max > $::env(PORT_CLOCK_MAX_LEAD_PS)} continue
+        set error [expr {abs($lead - $::env(PORT_CLOCK_LEAD_PS))}]
+        if {$error < $best_error} {
+          set best_error  $error
+          set best_length $length
+        }
+      }
+      if {$best_length eq ""} {
+        set best_length [tcl::mathfunc::max {*}[dict keys $lengths]]
+      }
+      lappend best_chains $best_length
+    }
+    if {$best_chains ne $built} {
+      puts "port_clock: best lengths within the cap $best_chains, built once more"
+      set chains $best_chains
+      incr last_pass
+    }
+  }
 }
 puts [format "port_clock: register mean arrival at SS %.1f ps, target lead %.1f ps" \
         $register_mean $::env(PORT_CLOCK_LEAD_PS)]

@@ -53,3 +53,7 @@ export ECO_HOLD_MARGIN         = 7
 # with a 34 ps cap, so the cap and the lead come down by 1 ps.
 export PORT_CLOCK_LEAD_PS      = 27
 export PORT_CLOCK_MAX_LEAD_PS  = 33
+
+# A trunk whose earliest register sits at the cap can swing between two
+# chain lengths from pass to pass; the best one measured is built.
+export PORT_CLOCK_KEEP_BEST    = 1

@@ -19,12 +19,29 @@ ORFS_GRADE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: grade grade-synth grade-place grade-global-place grade-flow-ci grade-route grade-final \
         grade-signoff grade-signoff-checks grade-signoff-run grade-scan-shift grade-clock-report \
         grade-check-floorplan grade-check-vt grade-fourstate grade-clock-gate grade-hold-buffers grade-png \
-        grade-own-checks signoff
+        grade-own-checks grade-stamp signoff
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-grade-synth: eco-source
+# The flow's stages follow file dates. The stamp holds a hash of every input
+# of the grade, and a build folder whose stamp differs is emptied, so that a
+# changed setting is never skipped over a kept build/.
+GRADE_STAMP    = $(WORK_HOME)/$(GRADE_NAME)_inputs.sha256
+GRADE_INPUTS   = rtl eco/saturation/rtl.patch constraints $(wildcard flow/*.tcl) flow/config.mk flow/backend.mk \
+                 grade/config.mk eco/saturation/eco_vt_swap.tcl
+
+grade-stamp:
+	@hash=$$(find $(GRADE_INPUTS) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64); \
+	if [ -f $(GRADE_STAMP) ] && [ "$$(cat $(GRADE_STAMP))" = "$$hash" ]; then \
+	  echo "grade: inputs $$hash unchanged"; \
+	else \
+	  echo "grade: inputs $$hash differ from the stamp, $(GRADE_NAME) is built afresh"; \
+	  for folder in results logs objects reports; do rm -rf $(WORK_HOME)/$$folder/asap7/embarras_lin/$(GRADE_NAME); done; \
+	  mkdir -p $(WORK_HOME) && echo $$hash > $(GRADE_STAMP); \
+	fi
+
+grade-synth: eco-source grade-stamp
 	$(ORFS_GRADE) synth
 
 grade-global-place: grade-synth
@@ -128,7 +145,7 @@ grade-png:
 # grade beside them at GRADE_CORES, each lane with a log of its own. The
 # grade's sign-off run waits for the ECO database. Every check runs even
 # when an earlier one fails, and the target fails if any of them did.
-GRADE_CORES   ?= 7
+GRADE_CORES   ?= 6
 SIGNOFF_LOGS   = build/signoff_logs
 
 signoff:

@@ -7,10 +7,14 @@ name     = "embarras_lin_1228"
 design   = "grade/design.json"
 patience = 2                    # 45,119 cells at synthesis, flat, with eight macros
 
+# The build variant, which a trial build of the grade may name with -D
+[vars]
+variant = "grade"
+
 [files]
-synth = "build/flow/results/asap7/embarras_lin/grade/1_2_yosys.v"
-odb   = "build/flow/results/asap7/embarras_lin/grade/6_final.odb"
-gds   = "build/flow/results/asap7/embarras_lin/grade/6_final.gds"
+synth = "build/flow/results/asap7/embarras_lin/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/embarras_lin/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/embarras_lin/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Table macro
