@@ -19,7 +19,7 @@ ORFS_GRADE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: grade grade-synth grade-place grade-global-place grade-flow-ci grade-route grade-final \
         grade-signoff grade-signoff-checks grade-signoff-run grade-scan-shift grade-clock-report \
         grade-check-floorplan grade-check-vt grade-fourstate grade-clock-gate grade-hold-buffers grade-png \
-        grade-own-checks grade-stamp signoff
+        grade-own-checks grade-stamp grade-latency grade-latency-bad signoff
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -105,7 +105,7 @@ grade-signoff: grade-final
 grade-signoff-checks: grade-signoff-run grade-own-checks
 
 grade-own-checks: grade-scan-shift grade-clock-report grade-check-floorplan grade-check-vt \
-                  grade-fourstate grade-clock-gate grade-hold-buffers
+                  grade-fourstate grade-clock-gate grade-hold-buffers grade-latency
 
 grade-signoff-run:
 	signoff run signoff/embarras_lin_1228.toml -j $(NUM_CORES) --record
@@ -133,6 +133,17 @@ grade-clock-gate:
 
 grade-hold-buffers:
 	$(GRADE_MAKE) hold-buffers
+
+# Count to sample latency of the bench's workload run at 813.80 ps, which
+# stands in for the bench's own latency figure (signoff/pending). The bad
+# input expects 5 cycles.
+LATENCY_RUN    = DESIGN_JSON=$(GRADE_DESIGN) LATENCY_PERIOD_NS=0.8138 FLOW_HOME=$(FLOW_HOME) tests/latency/run.sh
+
+grade-latency:
+	LATENCY_WORK=$(CURDIR)/build/latency/$(GRADE_NAME) $(LATENCY_RUN)
+
+grade-latency-bad:
+	@$(call expect_failure,latency,LATENCY_WORK=$(CURDIR)/build/latency/bad $(LATENCY_RUN) --bad,^latency_check: marked sample,^LATENCY FAIL marked sample at 4 cycles, expected 5$$)
 
 # Picture of the grade's final database
 grade-png:
