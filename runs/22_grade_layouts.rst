@@ -118,9 +118,40 @@ data, 798 port registers, 544 other and 1 mixed. Its detailed route was
 stopped in favour of the release run, which builds the same inputs at the
 same 6 threads.
 
-5. Not run
+5. Sign-off of layout a1
+========================
+
+``signoff run signoff/embarras_lin_1228.toml -D variant=grade_a1`` (3
+jobs, no ``--record``) judged a1's final database against the grade's
+limits and release 1.2's frozen database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL embarras_lin_1228 (not signed off): 22 passed; failed: bench,
+   coverage, mutants, gatesim, size, equiv, goals, record
+
+``frozen``, ``slack``, ``clocks``, ``ir``, ``drc``, ``lvs`` and ``routing``
+passed, with setup +21.1 ps, hold +7.7 ps (the hold goal of 6 ps passed),
+a port window of 35.97 ps, a drop of 2.920 % on 1.x's grid and 109.26 mW
+at TT. ``size``, ``equiv`` and the synthesis part of
+``gatesim`` failed because the trial variant held no copy of the
+synthesized netlist, and ``record`` because runs/signoff.csv had no row of
+the grade yet.
+
+``bench`` failed on its ``workload`` run, and with it ``coverage``,
+``mutants`` and the three bench goals, which need that run to pass. The
+run's latency detection looks for the first phase 0 sample at or below
+-31,000 after the mark, a count step of 5. At 813.80 ps the marked sample
+leaves the block 4 cycles after its count as -30,594, since the table and
+dither have adapted differently by then, so the run reports a latency of
+-1; every one of its 322,228 model checks at 4 cycles passes. The same run
+passes at 820 and 800 ps. The bench is locked, so the items are listed in
+signoff/pending, and tests/latency (``make grade-latency``) stands in: it
+binds a monitor to the unchanged bench and finds the marked sample at 4
+cycles, and it fails when told to expect 5.
+
+6. Not run
 ==========
 
-Layout a1's sign-off run was made on its final database without
-``--record`` (section 6). Layouts a2, a3 and b were not routed to the end,
-and no trial was built twice.
+Layouts a2, a3 and b were not routed to the end, and no trial was built
+twice. The IR figure of a1 is on release 1.x's grid.
