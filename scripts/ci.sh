@@ -102,14 +102,20 @@ small_steps="model_tests cases_current unit_lane unit_lane_broken unit_control f
 small_lane=$!
 
 # ----------------------------------------------------------------------------
+# Patched copy of release 1.2
+# ----------------------------------------------------------------------------
+# The 1.2 function checks and the grade's flow both read it, so it is made
+# once, ahead of the lanes.
+run_step eco_source make --no-print-directory eco-source PYTHON_EXE=python3
+
+# ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants, then clock gates
 # ----------------------------------------------------------------------------
 # The saturation count ECO follows on the same cores, on its patched copy.
-function_steps="signoff_function clock_gate eco_source model_tests_saturation signoff_function_saturation clock_gate_saturation fourstate_saturation signoff_function_grade"
+function_steps="signoff_function clock_gate model_tests_saturation signoff_function_saturation clock_gate_saturation fourstate_saturation signoff_function_grade"
 (
   run_step signoff_function signoff_step embarras_lin "$signoff_jobs" --only lock,design,bench,coverage,mutants --out "$out/function"
   run_step clock_gate bash tests/clock_gate/run.sh
-  run_step eco_source make --no-print-directory eco-source PYTHON_EXE=python3
   run_step model_tests_saturation bash -c "cd build/eco/saturation && python3 -m pytest -q model"
   run_step signoff_function_saturation signoff_step embarras_lin_saturation "$signoff_jobs" \
     --only lock,design,bench,coverage,mutants --out "$out/function_saturation"
@@ -125,12 +131,11 @@ function_lane=$!
 # Grade: synthesis, floorplan check and flow through global placement
 # ----------------------------------------------------------------------------
 # The grade's bench, coverage and mutants are release 1.2's, run above. Its
-# flow starts once the patched copy exists, on cores of its own.
+# flow runs on cores of its own.
 grade_results=build/flow/results/asap7/embarras_lin/grade
 grade_cores=${CI_GRADE_CORES:-4}
 grade_steps="grade_flow signoff_early_grade"
 (
-  while [ ! -f "$out/eco_source.status" ]; do sleep 5; done
   run_step grade_flow make grade-flow-ci NUM_CORES="$grade_cores"
   run_step signoff_early_grade signoff_step embarras_lin_1228 "$early_jobs" --early "$grade_results/3_3_place_gp.odb" \
     --out "$out/early_grade"
@@ -156,6 +161,8 @@ flow_lane=$!
 # ----------------------------------------------------------------------------
 # Results, in the order of the steps above
 # ----------------------------------------------------------------------------
+report eco_source
+
 wait $small_lane
 for name in $small_steps; do
   report "$name"
