@@ -203,19 +203,23 @@ ER-5   closed  coverage and mutants of embarras_lin_saturation in CI and in run
                20, bench ``saturated`` with the hold at its end
 =====  ======  ==================================================================
 
-The items of the grade's review stay open until the grade's release run.
-Each is given in the following table with what has run so far.
+The items of the grade's review are judged by its release run (run 23,
+runs/23_grade_release.rst), in which the grade's sign-off ended OPEN on
+the items of signoff/pending. Each is given in the following table with the
+check that covers it.
 
 =====  ======  ==================================================================
 Item   State   Covered by
 =====  ======  ==================================================================
-GR-1   open    run 21: window 39.37 ps on 1.2 at 813.80 ps; the grade's
-               sign-off ``clocks`` has not run on a routed grade
-GR-2   open    run 21: 6,107 um2 at 813.80 ps, check_floorplan 53.38 % on the
-               grade's placement; the release run has not run
-GR-3   open    run 21: budget of 1,434 hold buffers; the goal has not been
-               judged on a routed grade
-GR-4   open    run 21: stage slacks, skew room and table pins; no skew used
-GR-5   open    run 21: 155.3 mA per rail at grade power on 1.2's placement;
-               the integration notes await the release run
+GR-1   closed  sign-off ``clocks`` of embarras_lin_1228 in run 23: window
+               38.21 ps at SS against 40.69 ps
+GR-2   closed  check_floorplan on the grade in run 23 and in CI: start
+               utilization 53.38 %, every floorplan target met
+GR-3   closed  sign-off goal ``hold_slack_ns`` in run 23: +7.1 ps at FF; 1,381
+               hold buffers against the budget of 1,434, by class in run 23
+GR-4   closed  run 21 (stage slacks, skew room, table pins); no skew used;
+               sign-off ``slack`` and ``clocks`` of run 23
+GR-5   closed  doc/integration.rst section 10: 156.0 mA per rail and the
+               current of each M9 strap at TT beside 1.2's, and no power
+               drop-in claimed
 =====  ======  ==================================================================

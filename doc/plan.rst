@@ -601,3 +601,15 @@ its own log in build/signoff_logs. The grade's sign-off run waits for 1.2's
 final database, which its frozen check reads. ``make views`` writes the
 views of all three, and scripts/lef_compare.py requires the grade's LEF to
 equal 1.2's line for line.
+
+12.4 Outcome
+------------
+
+Release run 23 built the grade with these settings and met every timing,
+drop, window, SLVT and hold buffer target (runs/23_grade_release.rst). Two
+items of the plan did not hold as written. The added M8 straps meet the M9
+straps through new vias, which the sign-off's frozen M9 layer counts,
+although the M9 wires are 1.2's. And the grade's LEF carries an obstruction
+on the SLVT implant layers that 1.2's lacks, so it is not 1.2's line for
+line. The locked bench's workload run misses its mark threshold at 813.80
+ps. The three are listed in signoff/pending or in the README as open.

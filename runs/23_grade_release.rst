@@ -149,7 +149,9 @@ its SLVT cells occupy. The size, pins and every other obstruction are the
 same. The views table of the grade against 1.2 is in doc/integration.rst
 section 10; 1.2's views are run 20's, written from the same database.
 
-CI_LINE
+CI from a clean clone of 33765b3 through .ci/run with an empty HOME,
+alone on the machine: ``ci: 22 passed, 0 failed`` in 397 s, the grade's
+flow step 346 s and its early sign-off 48 s.
 
 The picture (23_grade_release.png, scripts/layout_png.py ``groups``) shows
 the grade's final database: tables dark, lanes blue and green, transmit

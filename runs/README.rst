@@ -49,6 +49,9 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 18   18_saturation_rea..   routed, sign-off    -21.9    -260.6    +2.5     0         0    --
 19   19_saturation_rel..   routed, sign-off    +14.3    0         +5.2     0         0    --
 20   20_deterministic..    routed, sign-off    +12.6    0         +3.5     0         0    --
+21   21_grade_step1        1.2 at 813.80 ps    -77.8    -32,136   +3.5     --        --   --
+22   22_grade_layouts      routed, a1          +21.1    0         +7.7     0         0    --
+23   23_grade_release      routed, sign-off    +14.1    0         +7.1     0         0    --
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -110,6 +113,15 @@ configurations, the ``lock`` check judged. It is the release run of 1.2 and
 gives the row; its record is ``20_deterministic_release.rst``, whose name
 the table shortens.
 
+Runs 21 to 23 are the 1,228.8 MHz grade (release 1.3, doc/plan.rst section
+12). Run 21 timed release 1.2's final database at 813.80 ps before the grade
+was built; its row gives that timing at SS, whose hold figure is at FF. Run
+22 made four trial layouts of the grade; its row gives layout a1, routed to
+the end on 1.x's grid and signed off without ``--record``. Run 23, ``make
+signoff`` from a clean clone of 446b8bf, built and signed off 1.1, 1.2 and
+the grade; its row gives the grade, whose sign-off ends OPEN on the items of
+signoff/pending.
+
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed
 placement is shown in 05_table_feed.png (tables dark, halos orange, M8 and M9
@@ -150,6 +162,10 @@ platform CI               landing of 1.0          536 s        --
                                                                views``
 ``make signoff``          two clones of c392d29   10,272 s     clean clones, two at once at 8 threads
                                                   10,294 s     each, run 20
+``make signoff``          clean clone of 446b8bf  8,733 s      1.1 and 1.2 at 8 threads beside the
+                                                               grade at 6, run 23
+``make ci``               clean clone of 33765b3  397 s        through .ci/run with an empty HOME,
+                                                               22 steps passing, grade flow 346 s
 ``make views``            run 16's database       6 min 55 s   with ``make views-compare``, 4
                                                                threads, beside the hold buffer
                                                                breakdown and the pictures
