@@ -5,6 +5,7 @@
     "rtl/control_pkg.sv",
     "rtl/carry_save_tree.sv",
     "rtl/cfg_handshake.sv",
+    "rtl/cfg_input.sv",
     "rtl/cfg_parser.sv",
     "rtl/cfg_response.sv",
     "rtl/clock_gate.sv",

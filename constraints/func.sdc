@@ -133,13 +133,18 @@ if {[llength $lockup_outputs]} {
 # Resets
 # ---------------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only the two flip-flops of its reset
-# synchronizer. Bound the pin to them within one clk period and drop hold,
-# because the synchronizer takes up any removal miss.
+# rst_n is asynchronous. It clears the two-stage synchronizers of the core
+# reset in both clock domains, whose outputs fall with the pin. Those reach
+# only one-bit registers (the stretchers' and the request input's valid bit)
+# and, through a gate, s_axis_tready. Bound the pin within one period of
+# each clock, so a fall is sampled at the first or second edge, and drop
+# hold, because the synchronizers take up any removal miss.
 set_max_delay $clk_period_ps -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n is asynchronous in the same way, bounded to one cfg_clk period.
+# cfg_rst_n clears the configuration side's synchronizer in the same way,
+# and its output also drops m_axis_tvalid.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports cfg_rst_n]
 

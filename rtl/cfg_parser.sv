@@ -14,6 +14,7 @@ module cfg_parser
   input  logic        s_axis_tvalid,
   input  logic        s_axis_tlast,
   output logic        s_axis_tready,
+  output logic        word_ready,
 
   output logic        load_low,
   output logic        load_high,
@@ -68,8 +69,12 @@ module cfg_parser
     return current;
   endfunction
 
-  assign s_axis_tready = live && !core_reset && (state_q == IDLE || state_q == DATA);
+  // The stream ports come from the input register, which holds each word
+  // for one edge. A word it holds is always taken, in a core reset too, and
+  // word_ready lets a new word in only when the next state can take it.
+  assign s_axis_tready = live && (state_q == IDLE || state_q == DATA);
   assign accept        = s_axis_tvalid && s_axis_tready;
+  assign word_ready    = live && !core_reset && (state_next == IDLE || state_next == DATA);
 
   // --------------------------------------------------------------------------
   // Header decode

@@ -6,6 +6,7 @@ module cfg_response (
   input  logic        clk,
   input  logic        rst,
   input  logic        live,
+  input  logic        port_enable,
 
   input  logic        load,
   input  logic [31:0] status_word,
@@ -24,10 +25,13 @@ module cfg_response (
   logic [31:0] data_word_q;
   logic        transfer;
 
-  assign m_axis_tvalid = valid_q && live;
+  // port_enable falls asynchronously with cfg_rst_n and gates the port
+  // alone. At the edges before the reset is seen the builder can advance
+  // without a transfer, and the reset then clears it.
+  assign m_axis_tvalid = valid_q && live && port_enable;
   assign m_axis_tdata  = second_q ? data_word_q : status_word_q;
   assign m_axis_tlast  = second_q;
-  assign transfer      = m_axis_tvalid && m_axis_tready;
+  assign transfer      = valid_q && live && m_axis_tready;
   assign busy          = valid_q;
 
   always_ff @(posedge clk) begin

@@ -44,6 +44,7 @@ module embarras_lin (
   logic core_reset_cfg_hold;
   logic core_reset_seen;
   logic core_reset_cfg;
+  logic stream_enable;
 
   reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -53,7 +54,7 @@ module embarras_lin (
   );
 
   reset_stretch #(
-    .HOLD (15)
+    .HOLD (14)
   ) u_core_reset_stretch (
     .clk        (clk),
     .rst_n_sync (core_rst_n_sync),
@@ -71,21 +72,19 @@ module embarras_lin (
   // cfg_rst_n high. That is about 44 core cycles, more than a preload start
   // and both synchronizer delays, so the handshake is at rest by then.
   reset_stretch #(
-    .HOLD (14)
+    .HOLD (13)
   ) u_cfg_reset_stretch (
     .clk        (cfg_clk),
     .rst_n_sync (cfg_rst_n_sync),
     .rst        (cfg_rst)
   );
 
-  // The synchronizer output takes the streams down as soon as cfg_rst_n
-  // falls, one edge before cfg_rst does.
-  assign cfg_live = cfg_rst_n_sync && !cfg_rst;
+  assign cfg_live = !cfg_rst;
 
-  // Core reset seen from cfg_clk. The pin takes s_axis_tready down at once,
-  // and the hold covers the synchronizer delay until the stretched core
-  // reset is seen. The core reset synchronizer has no reset, so that it
-  // tracks the core as soon as the configuration side leaves its own reset.
+  // Core reset seen from cfg_clk. The hold covers the synchronizer delay
+  // until the stretched core reset is seen. The core reset synchronizer has
+  // no reset, so that it tracks the core as soon as the configuration side
+  // leaves its own reset.
   reset_sync u_core_reset_cfg_sync (
     .clk       (cfg_clk),
     .rst_n_in  (rst_n),
@@ -94,7 +93,7 @@ module embarras_lin (
   );
 
   reset_stretch #(
-    .HOLD (2)
+    .HOLD (1)
   ) u_core_reset_cfg_stretch (
     .clk        (cfg_clk),
     .rst_n_sync (core_rst_n_cfg_sync),
@@ -108,7 +107,12 @@ module embarras_lin (
     .data_out (core_reset_seen)
   );
 
-  assign core_reset_cfg = !core_rst_n_cfg_sync || core_reset_cfg_hold || core_reset_seen;
+  assign core_reset_cfg = core_reset_cfg_hold || core_reset_seen;
+
+  // The synchronizer outputs fall asynchronously with their pins. They drop
+  // s_axis_tready and m_axis_tvalid at once, and besides the stretchers only
+  // the input register's valid bit sees them.
+  assign stream_enable = core_rst_n_cfg_sync && cfg_rst_n_sync;
 
   // ==========================================================================
   // Transmit pipe
@@ -149,15 +153,37 @@ module embarras_lin (
   logic [31:0] response_data_word;
   logic        response_busy;
 
+  logic [31:0] word_data;
+  logic        word_last;
+  logic        word_valid;
+  logic        word_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        word_taken;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  cfg_input u_cfg_input (
+    .clk           (cfg_clk),
+    .ready         (word_ready),
+    .port_enable   (stream_enable),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .word_data     (word_data),
+    .word_last     (word_last),
+    .word_valid    (word_valid)
+  );
+
   cfg_parser u_cfg_parser (
     .clk                  (cfg_clk),
     .rst                  (cfg_rst),
     .live                 (cfg_live),
     .core_reset           (core_reset_cfg),
-    .s_axis_tdata         (s_axis_tdata),
-    .s_axis_tvalid        (s_axis_tvalid),
-    .s_axis_tlast         (s_axis_tlast),
-    .s_axis_tready        (s_axis_tready),
+    .s_axis_tdata         (word_data),
+    .s_axis_tvalid        (word_valid),
+    .s_axis_tlast         (word_last),
+    .s_axis_tready        (word_taken),
+    .word_ready           (word_ready),
     .load_low             (load_low),
     .load_high            (load_high),
     .send                 (send),
@@ -182,6 +208,7 @@ module embarras_lin (
     .clk           (cfg_clk),
     .rst           (cfg_rst),
     .live          (cfg_live),
+    .port_enable   (cfg_rst_n_sync),
     .load          (response_load),
     .status_word   (response_status_word),
     .data_word     (response_data_word),
@@ -197,7 +224,7 @@ module embarras_lin (
     .rst           (cfg_rst),
     .load_low      (load_low),
     .load_high     (load_high),
-    .load_data     (s_axis_tdata),
+    .load_data     (word_data),
     .send          (send),
     .send_kind     (send_kind),
     .send_phase    (send_phase),

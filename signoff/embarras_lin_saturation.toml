@@ -64,13 +64,13 @@ load_ff = 10
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each raw reset pin reaches only its two-stage reset synchronizer"
+reason = "each raw reset pin clears only two-stage synchronizers, whose outputs reach one-bit registers of their own domain and gate the stream ports"
 
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_cfg_handshake.request*", "u_core_handshake.acknowledge*"]
 gated_by = ["u_core_reset_stretch.rst*", "u_cfg_reset_stretch.rst*"]
-reason   = "four-phase request and acknowledge of the command crossing, whose stages clear with their own domain's stretched reset"
+reason   = "four-phase request and acknowledge of the command crossing; the acknowledge stages clear with the configuration side's stretched reset, and the request stages have no reset"
 
 [[crossing]]
 scheme = "synchroniser"

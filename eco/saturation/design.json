@@ -5,6 +5,7 @@
     "build/eco/saturation/rtl/control_pkg.sv",
     "build/eco/saturation/rtl/carry_save_tree.sv",
     "build/eco/saturation/rtl/cfg_handshake.sv",
+    "build/eco/saturation/rtl/cfg_input.sv",
     "build/eco/saturation/rtl/cfg_parser.sv",
     "build/eco/saturation/rtl/cfg_response.sv",
     "build/eco/saturation/rtl/clock_gate.sv",
