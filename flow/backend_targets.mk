@@ -2,7 +2,7 @@
 # backend_targets.mk : clock tree to GDS, clock report, sign-off
 # ============================================================================
 
-.PHONY: cts shift-hold route final clock-report scan-shift signoff-base signoff-run signoff-checks check-vt-final fourstate
+.PHONY: cts shift-hold route final clock-report scan-shift signoff-base signoff-run signoff-checks check-vt-final fourstate reset-skew reset-ports
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -115,5 +115,15 @@ check-vt-final:
 fourstate:
 	FLOW_HOME=$(FLOW_HOME) tests/fourstate/run.sh
 
+reset-skew:
+	FLOW_HOME=$(FLOW_HOME) tests/reset_skew/run.sh
+
 signoff-run:
 	signoff run signoff/embarras_lin.toml -j $(NUM_CORES) --record
+
+# Reset pins to the stream ports through the synchronizers' clear, at SS,
+# which the sign-off timing does not trace. The path must stay within the
+# cfg_clk period less the port's output budget, as func.sdc says.
+RESET_PORT_LIMIT_PS ?= 1250
+reset-ports:
+	RESET_PORT_LIMIT_PS=$(RESET_PORT_LIMIT_PS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/reset_ports.tcl RUN_LOG_NAME_STEM=reset_ports

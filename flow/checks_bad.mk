@@ -7,7 +7,8 @@
         check-placed-bad check-placed-bad-macro check-placed-bad-clock \
         check-placed-bad-supply check-placed-bad-sdc check-vt-bad \
         check-clock-report-bad check-scan-bad check-fourstate-bad \
-        check-clock-gate-bad check-supply-pins-bad check-hold-buffers-bad
+        check-clock-gate-bad check-supply-pins-bad check-hold-buffers-bad \
+        check-reset-ports-bad
 
 BAD_DIR       ?= $(WORK_HOME)/checks_bad
 SCAN_BAD_ODB  ?= $(RESULTS)/6_final.odb
@@ -38,7 +39,7 @@ expect_failure = \
 # All checks
 # ----------------------------------------------------------------------------
 checks-fail-once: checks-fail-once-placed check-clock-report-bad check-scan-bad check-fourstate-bad \
-                  check-hold-buffers-bad
+                  check-hold-buffers-bad check-reset-ports-bad
 
 # The ones that need no more than the flow through global placement
 checks-fail-once-placed: check-floorplan-bad check-placed-bad check-vt-bad check-supply-pins-bad \
@@ -95,6 +96,12 @@ check-clock-report-bad:
 # ----------------------------------------------------------------------------
 check-hold-buffers-bad:
 	@$(call expect_failure,hold_buffers_max,HOLD_ODB=$(HOLD_ODB) HOLD_MAX=100 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_bad,^total +[0-9]+,^hold_buffers: FAIL [0-9]+ hold buffers, over the target of 100$$)
+
+# ----------------------------------------------------------------------------
+# Reset pin to stream port delay, against a limit of 50 ps
+# ----------------------------------------------------------------------------
+check-reset-ports-bad:
+	@$(call expect_failure,reset_ports_limit,RESET_PORT_LIMIT_PS=50 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/reset_ports.tcl RUN_LOG_NAME_STEM=reset_ports_bad,^reset_ports: rst_n .* over 50 ps$$,^RESET PORT DELAY FAIL: [0-9] of 3 paths missing or over 50 ps$$)
 
 # ----------------------------------------------------------------------------
 # Simulations

@@ -19,7 +19,7 @@ ORFS_GRADE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: grade grade-synth grade-place grade-global-place grade-flow-ci grade-route grade-final \
         grade-signoff grade-signoff-checks grade-signoff-run grade-scan-shift grade-clock-report \
         grade-check-floorplan grade-check-vt grade-fourstate grade-clock-gate grade-hold-buffers grade-png \
-        grade-own-checks grade-stamp grade-latency grade-latency-bad signoff
+        grade-own-checks grade-stamp grade-latency grade-latency-bad grade-reset-ports signoff
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -116,6 +116,9 @@ grade-scan-shift:
 
 grade-clock-report:
 	$(GRADE_MAKE) clock-report
+
+grade-reset-ports:
+	$(GRADE_MAKE) reset-ports
 
 grade-check-floorplan:
 	$(GRADE_MAKE) check-floorplan

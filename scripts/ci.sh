@@ -88,7 +88,7 @@ fail_once_jobs=${CI_FAIL_ONCE_JOBS:-3}
 # ----------------------------------------------------------------------------
 # Model, cases and unit checks
 # ----------------------------------------------------------------------------
-small_steps="model_tests cases_current unit_lane unit_lane_broken unit_control fourstate fourstate_no_reset docs"
+small_steps="model_tests cases_current unit_lane unit_lane_broken unit_control fourstate fourstate_no_reset reset_skew reset_skew_unmended docs"
 (
   run_step model_tests python3 -m pytest -q model
   run_step cases_current bash -c "python3 model/make_cases.py --out $out/cases >/dev/null && diff -r -q tests/cases $out/cases --exclude=README.rst"
@@ -97,6 +97,8 @@ small_steps="model_tests cases_current unit_lane unit_lane_broken unit_control f
   run_step unit_control env THREADS=1 bash tests/unit/control/run.sh
   run_step fourstate bash tests/fourstate/run.sh
   run_step fourstate_no_reset bash tests/fourstate/run.sh --no-reset
+  run_step reset_skew bash tests/reset_skew/run.sh
+  run_step reset_skew_unmended bash tests/reset_skew/run.sh --unmended
   run_step docs docs_step
 ) &
 small_lane=$!
@@ -112,7 +114,7 @@ run_step eco_source make --no-print-directory eco-source PYTHON_EXE=python3
 # Function: lock, design, bench, coverage and mutants, then clock gates
 # ----------------------------------------------------------------------------
 # The saturation count ECO follows on the same cores, on its patched copy.
-function_steps="signoff_function clock_gate model_tests_saturation signoff_function_saturation clock_gate_saturation fourstate_saturation signoff_function_grade"
+function_steps="signoff_function clock_gate model_tests_saturation signoff_function_saturation clock_gate_saturation fourstate_saturation reset_skew_saturation signoff_function_grade"
 (
   run_step signoff_function signoff_step embarras_lin "$signoff_jobs" --only lock,design,bench,coverage,mutants --out "$out/function"
   run_step clock_gate bash tests/clock_gate/run.sh
@@ -123,6 +125,8 @@ function_steps="signoff_function clock_gate model_tests_saturation signoff_funct
     CLOCK_GATE_WORK="$PWD/build/clock_gate/saturation" bash tests/clock_gate/run.sh
   run_step fourstate_saturation env DESIGN_JSON=eco/saturation/design.json \
     FOURSTATE_WORK="$PWD/build/fourstate/saturation" bash tests/fourstate/run.sh
+  run_step reset_skew_saturation env DESIGN_JSON=eco/saturation/design.json \
+    RESET_SKEW_WORK="$PWD/build/reset_skew/saturation" bash tests/reset_skew/run.sh
   run_step signoff_function_grade signoff_step embarras_lin_1228 "$signoff_jobs" --only lock,design --out "$out/function_grade"
 ) &
 function_lane=$!

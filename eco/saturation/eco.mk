@@ -220,7 +220,7 @@ ECO_DESIGN     = eco/$(ECO_NAME)/design.json
 # Logic cells added: at most twice the upper estimate of 1,400
 ECO_MAX_ADDED  = 2800
 
-.PHONY: eco-views eco-png eco-except-bad signoff-releases eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
+.PHONY: eco-reset-ports eco-views eco-png eco-except-bad signoff-releases eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
         eco-check-vt eco-hold-buffers eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except eco-except-list
 
 eco-signoff-checks: eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan eco-check-vt \
@@ -236,6 +236,9 @@ eco-scan-shift:
 eco-clock-report:
 	CLOCK_REPORT_CORNER=slow $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_slow
 	CLOCK_REPORT_CORNER=fast $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_fast
+
+eco-reset-ports:
+	RESET_PORT_LIMIT_PS=$(RESET_PORT_LIMIT_PS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/reset_ports.tcl RUN_LOG_NAME_STEM=reset_ports
 
 eco-check-floorplan:
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan ODB_FILE=$(ECO_ODB)
