@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : saturation count ECO on the release 1.1 database
+# eco.mk : release 1.2.1, the saturation count on the patched copy
 # ============================================================================
 
 ECO_NAME     := saturation
@@ -8,22 +8,19 @@ ECO_RESULTS   = $(WORK_HOME)/results/asap7/embarras_lin/$(ECO_NAME)
 ECO_LOGS      = $(WORK_HOME)/logs/asap7/embarras_lin/$(ECO_NAME)
 ECO_PATCHES  := $(wildcard eco/$(ECO_NAME)/rtl.patch eco/$(ECO_NAME)/model.patch eco/$(ECO_NAME)/tb.patch)
 
-# Sites left free on each side of a new cell
-ECO_PADDING  ?= 1
-
-ORFS_ECO      = ECO_PADDING=$(ECO_PADDING) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/eco/$(ECO_NAME)/config.mk WORK_HOME=$(WORK_HOME) \
                 FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_NAME) \
                 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: eco-source eco-synth base FORCE
+.PHONY: eco-source base FORCE
 
 # ----------------------------------------------------------------------------
 # Release 1.1 database, reused while its inputs are unchanged
 # ----------------------------------------------------------------------------
 # The stamp holds a hash of the RTL, the constraints and the flow's scripts
-# and settings. It is rewritten only when that hash changes, so the ECO
-# stages below follow the content of those files and not their dates, and a
+# and settings. It is rewritten only when that hash changes, so the stages
+# that read 1.1's database follow the content of those files and not their dates, and a
 # checkout made afresh over a kept build/ folder does not rebuild 1.1. The
 # make files are left out, so that a new target does not rebuild 1.1: after
 # a change to a recipe of the 1.1 stages, run `make clean-flow` first.
@@ -59,172 +56,41 @@ eco-source:
 	rsync -rc --delete --exclude '*.orig' $(ECO_DIR).new/ $(ECO_DIR)/
 	rm -rf $(ECO_DIR).new
 
-# ----------------------------------------------------------------------------
-# Synthesis of the patched copy, with the frozen settings
-# ----------------------------------------------------------------------------
-eco-synth: eco-source
-	$(ORFS_ECO) synth
 
 # ----------------------------------------------------------------------------
-# Netlist comparison and edit list
+# Release 1.2.1: the patched copy placed, clocked and routed afresh
 # ----------------------------------------------------------------------------
-ECO_WORK      := build/eco/$(ECO_NAME)_layout
-BASE_RESULTS   = $(WORK_HOME)/results/asap7/embarras_lin/base
-ECO_LIBERTY    = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(ECO_VT)_SS_*.lib*
-DUMP_NETLIST   = openroad -no_init -exit eco/$(ECO_NAME)/dump_netlist.tcl
+# The flow is release 1.1's, with its settings, on the patched copy. A build
+# folder whose stamp differs is emptied, as for the grade, so a changed
+# setting is never skipped over a kept build/.
+SATURATION_STAMP  = $(WORK_HOME)/$(ECO_NAME)_inputs.sha256
+SATURATION_INPUTS = rtl eco/$(ECO_NAME)/rtl.patch constraints $(wildcard flow/*.tcl) flow/config.mk \
+                    flow/backend.mk eco/$(ECO_NAME)/config.mk
 
-# Endpoints whose cones are copied whole from the start, with only register
-# and port outputs reused (none: eco_diff.py builds the counts' next state
-# itself and copies a cone whole only where its proof needs it).
-ECO_COPY_WHOLE =
+saturation-stamp:
+	@hash=$$(find $(SATURATION_INPUTS) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64); \
+	if [ -f $(SATURATION_STAMP) ] && [ "$$(cat $(SATURATION_STAMP))" = "$$hash" ]; then \
+	  echo "saturation: inputs $$hash unchanged"; \
+	else \
+	  echo "saturation: inputs $$hash differ from the stamp, $(ECO_NAME) is built afresh"; \
+	  for folder in results logs objects reports; do rm -rf $(WORK_HOME)/$$folder/asap7/embarras_lin/$(ECO_NAME); done; \
+	  mkdir -p $(WORK_HOME) && echo $$hash > $(SATURATION_STAMP); \
+	fi
 
-.PHONY: eco eco-diff eco-diff-bad eco-edit eco-repair eco-route
-
-$(ECO_WORK)/old_synth.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
-	mkdir -p $(ECO_WORK)
-	DUMP_ODB=$(BASE_RESULTS)/1_synth.odb DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/old_synth.log
-
-$(ECO_WORK)/new_synth.txt: $(ECO_RESULTS)/1_synth.odb eco/$(ECO_NAME)/dump_netlist.tcl
-	mkdir -p $(ECO_WORK)
-	DUMP_ODB=$< DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/new_synth.log
-
-$(ECO_WORK)/base.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
-	mkdir -p $(ECO_WORK)
-	DUMP_ODB=$(BASE_RESULTS)/5_1_grt_eco.odb DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/base.log
-
-$(ECO_WORK)/edits.tcl: $(ECO_WORK)/old_synth.txt $(ECO_WORK)/new_synth.txt $(ECO_WORK)/base.txt eco/$(ECO_NAME)/eco_diff.py
-	$(PYTHON_EXE) eco/$(ECO_NAME)/eco_diff.py --old $(ECO_WORK)/old_synth.txt --new $(ECO_WORK)/new_synth.txt \
-	  --base $(ECO_WORK)/base.txt --work $(ECO_WORK) \
-	  --liberty $(foreach ECO_VT,LVT RVT SLVT,"$(ECO_LIBERTY)") --copy-whole '$(ECO_COPY_WHOLE)' \
-	  --edits $(ECO_WORK)/edits.json --tcl $@ --report $(ECO_WORK)/diff.txt
-
-eco-diff: eco-synth
-	$(MAKE) --no-print-directory $(ECO_WORK)/edits.tcl
-
-# The read patch's signature check, with the count read at address 4: it
-# must find result_data differing from the patched netlist.
-eco-diff-bad: $(ECO_WORK)/edits.tcl
-	@$(call expect_failure,eco_diff_read,$(PYTHON_EXE) eco/$(ECO_NAME)/eco_diff.py --old $(ECO_WORK)/old_synth.txt \
-	  --new $(ECO_WORK)/new_synth.txt --base $(ECO_WORK)/base.txt --work $(BAD_DIR) \
-	  --liberty $(foreach ECO_VT,LVT RVT SLVT,"$(ECO_LIBERTY)") --read-address 4 \
-	  --edits $(BAD_DIR)/edits.json --tcl $(BAD_DIR)/edits.tcl --report $(BAD_DIR)/diff.txt,read patch: result_data.0. differs,differs from the patched netlist)
+saturation-final: eco-source saturation-stamp
+	$(MAKE) --no-print-directory CONFIG=$(CURDIR)/eco/$(ECO_NAME)/config.mk FLOW_VARIANT=$(ECO_NAME) final
 
 # ----------------------------------------------------------------------------
-# Edit, repair and route on the 1.1 database
-# ----------------------------------------------------------------------------
-# The edit starts from the 1.1 database after its route ECO and before its
-# last detailed route, which has every cell placed and no fill.
-ECO_EDIT_ODB   = $(ECO_RESULTS)/5_1_grt_edit.odb
-
-$(ECO_EDIT_ODB): $(ECO_WORK)/edits.tcl $(BASE_STAMP) eco/$(ECO_NAME)/eco_edit.tcl
-	cp $(BASE_RESULTS)/5_1_grt_eco.odb $(ECO_RESULTS)/5_1_grt_base.odb
-	ECO_IN=5_1_grt_base.odb ECO_OUT=5_1_grt_edit.odb ECO_EDITS=$(CURDIR)/$(ECO_WORK)/edits.tcl \
-	  ECO_CHAINS_IN=$(BASE_RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
-	  ECO_TOUCHED_NETS=$(CURDIR)/$(ECO_WORK)/touched_nets.txt ECO_FROZEN_CELLS=$(CURDIR)/$(ECO_WORK)/frozen_cells.txt \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/eco_edit.tcl RUN_LOG_NAME_STEM=5_1_eco_edit
-	test -s $@
-
-eco-edit: eco-diff
-	$(MAKE) --no-print-directory $(ECO_EDIT_ODB)
-
-# Endpoints whose slack the repair reports before and after
-ECO_ENDPOINTS  = u_core_control.result_data*/D g_lane*.u_registers.saturated*/D u_cfg_parser.st*_q*/D
-ECO_REPAIR_RUN = ECO_FROZEN_CELLS=$(CURDIR)/$(ECO_WORK)/frozen_cells.txt \
-                 ECO_ENDPOINTS="$(ECO_ENDPOINTS)" \
-                 $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/eco_repair.tcl
-
-$(ECO_RESULTS)/5_1_grt_repair_func.odb: $(ECO_EDIT_ODB) eco/$(ECO_NAME)/eco_repair.tcl constraints/func.sdc
-	ECO_MODE=func ECO_SDC_FILE=$(CURDIR)/constraints/func.sdc ECO_IN=5_1_grt_edit.odb \
-	  ECO_OUT=5_1_grt_repair_func.odb $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_repair_func
-	test -s $@
-
-$(ECO_RESULTS)/5_1_grt.odb: $(ECO_RESULTS)/5_1_grt_repair_func.odb eco/$(ECO_NAME)/eco_repair.tcl constraints/shift.sdc
-	ECO_MODE=shift ECO_SDC_FILE=$(CURDIR)/constraints/shift.sdc ECO_IN=5_1_grt_repair_func.odb \
-	  ECO_OUT=5_1_grt.odb $(ECO_REPAIR_RUN) RUN_LOG_NAME_STEM=5_1_eco_repair_shift
-	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	test -s $@
-
-eco-repair: eco-edit
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_1_grt.odb
-
-# The flow's own detailed route and fill, kept as 5_route_drt.odb
-ECO_ROUTED     = $(ECO_RESULTS)/5_route_drt.odb
-
-$(ECO_ROUTED): $(ECO_RESULTS)/5_1_grt.odb
-	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(ECO_RESULTS)/5_route.odb $@
-
-# Setup ECO on the routed database (eco_vt_swap.tcl): cells of paths under
-# the margin take their low threshold twins, with the parasitics extracted
-# from the route, one mode a session; then the flow's final report and GDS.
-# The global route's estimates were up to 52 ps optimistic on the 1.1 paths
-# that the new loads slow (run 19).
-export ECO_VT_SETUP_MARGIN = 10
-export ECO_VT_HOLD_GUARD   = 20
-ECO_VT_RUN     = ECO_VT_SPEF=$(ECO_VT_SPEF) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/eco_vt_swap.tcl
-
-ECO_VT_SPEF    = $(ECO_RESULTS)/5_route_drt.spef
-
-$(ECO_VT_SPEF): $(ECO_ROUTED) flow/route_eco.tcl
-	ECO_STEP=extract ECO_MODE=func ECO_SDC_FILE=$(CURDIR)/constraints/func.sdc ECO_IN=5_route_drt.odb \
-	  ECO_SPEF=5_route_drt.spef $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_extract
-	test -s $@
-
-$(ECO_RESULTS)/5_route_vt_func.odb: $(ECO_VT_SPEF) eco/$(ECO_NAME)/eco_vt_swap.tcl constraints/func.sdc
-	ECO_MODE=func ECO_SDC_FILE=$(CURDIR)/constraints/func.sdc ECO_IN=5_route_drt.odb \
-	  ECO_OUT=5_route_vt_func.odb $(ECO_VT_RUN) RUN_LOG_NAME_STEM=5_4_eco_vt_func
-	test -s $@
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route_vt_func.odb eco/$(ECO_NAME)/eco_vt_swap.tcl constraints/shift.sdc
-	ECO_MODE=shift ECO_SDC_FILE=$(CURDIR)/constraints/shift.sdc ECO_IN=5_route_vt_func.odb \
-	  ECO_OUT=5_route.odb $(ECO_VT_RUN) RUN_LOG_NAME_STEM=5_4_eco_vt_shift
-	$(ORFS_ECO) do-finish
-	$(ORFS_ECO) do-gds
-	test -s $@
-
-eco-route: eco-repair
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-eco: eco-route
-
-# ----------------------------------------------------------------------------
-# Slack of the changed endpoints, 1.1 and ECO, with extracted parasitics
-# ----------------------------------------------------------------------------
-SLACK_GROUPS   = result_data[15:0] u_core_control.result_data*/D 15 \
-                 lane_registers g_lane*.u_registers.*/D -1 \
-                 cfg_parser u_cfg_parser.*/D -1
-SLACK_RUN      = SLACK_GROUPS="$(SLACK_GROUPS)"
-
-.PHONY: eco-slack-before eco-slack-after
-
-eco-slack-before: $(BASE_STAMP)
-	for mode in func shift; do \
-	  SLACK_MODE=$$mode SLACK_SDC_FILE=$(CURDIR)/constraints/$$mode.sdc SLACK_ODB=6_final.odb \
-	    SLACK_SPEF=$(BASE_RESULTS)/6_final.spef $(SLACK_RUN) \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/endpoint_slack.tcl RUN_LOG_NAME_STEM=eco_slack_before_$$mode || exit 1; \
-	done
-
-eco-slack-after:
-	for mode in func shift; do \
-	  SLACK_MODE=$$mode SLACK_SDC_FILE=$(CURDIR)/constraints/$$mode.sdc SLACK_ODB=6_final.odb \
-	    SLACK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    SLACK_GROUPS="$(SLACK_GROUPS) saturated g_lane*.u_registers.saturated*/D -1" \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO_NAME)/endpoint_slack.tcl RUN_LOG_NAME_STEM=eco_slack_after_$$mode || exit 1; \
-	done
-
-# ----------------------------------------------------------------------------
-# Own checks on the ECO database
+# Own checks on the release 1.2.1 database
 # ----------------------------------------------------------------------------
 ECO_ODB        = $(ECO_RESULTS)/6_final.odb
 ECO_DESIGN     = eco/$(ECO_NAME)/design.json
-# Logic cells added: at most twice the upper estimate of 1,400
-ECO_MAX_ADDED  = 2800
 
-.PHONY: eco-reset-ports eco-views eco-png eco-except-bad signoff-releases eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
-        eco-check-vt eco-hold-buffers eco-fourstate eco-clock-gate eco-cells eco-cells-bad eco-except eco-except-list
+.PHONY: saturation-stamp saturation-final eco-reset-ports eco-views eco-png signoff-releases eco-signoff-checks eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan \
+        eco-check-vt eco-hold-buffers eco-fourstate eco-clock-gate
 
 eco-signoff-checks: eco-signoff-run eco-scan-shift eco-clock-report eco-check-floorplan eco-check-vt \
-                    eco-fourstate eco-clock-gate eco-cells eco-hold-buffers
+                    eco-fourstate eco-clock-gate eco-hold-buffers
 
 eco-signoff-run:
 	signoff run signoff/embarras_lin_saturation.toml -j $(NUM_CORES) --record
@@ -257,57 +123,25 @@ eco-clock-gate:
 	DESIGN_JSON=$(ECO_DESIGN) CLOCK_GATE_WORK=$(CURDIR)/build/clock_gate/$(ECO_NAME) FLOW_HOME=$(FLOW_HOME) \
 	  tests/clock_gate/run.sh
 
-# No 1.1 logic cell moved or gone but the listed ones, and the logic cells
-# added within the limit; the bad input moves one cell by a site.
-$(ECO_WORK)/base_final.txt: $(BASE_STAMP) eco/$(ECO_NAME)/dump_netlist.tcl
-	DUMP_ODB=$(BASE_RESULTS)/6_final.odb DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/base_final.log
-
-$(ECO_WORK)/eco_final.txt: $(ECO_ODB) eco/$(ECO_NAME)/dump_netlist.tcl
-	DUMP_ODB=$(ECO_ODB) DUMP_OUT=$@ $(DUMP_NETLIST) > $(ECO_WORK)/eco_final.log
-
-ECO_CELLS_RUN = $(PYTHON_EXE) eco/$(ECO_NAME)/check_cells.py $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt \
-                $(ECO_WORK)/diff.txt --max-added $(ECO_MAX_ADDED)
-
-eco-cells: $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt
-	$(ECO_CELLS_RUN)
-
-eco-cells-bad: $(ECO_WORK)/base_final.txt $(ECO_WORK)/eco_final.txt
-	@$(call expect_failure,eco_cells,$(ECO_CELLS_RUN) --bad,moved by one site,ECO CELLS FAIL)
-
-# The removed cells that the [frozen] table lists are the edit's; the bad
-# input is the table without its first removed cell.
-EXCEPT_TOML ?= signoff/embarras_lin_saturation.toml
-eco-except: $(ECO_WORK)/edits.tcl
-	grep '^removed ' $(ECO_WORK)/diff.txt | awk '{print $$2}' | sort > $(ECO_WORK)/removed.txt
-	grep -o "'[^']*'" $(EXCEPT_TOML) | tr -d "'" | sort > $(ECO_WORK)/excepted.txt
-	comm -23 $(ECO_WORK)/removed.txt $(ECO_WORK)/excepted.txt > $(ECO_WORK)/unlisted.txt
-	@if [ -s $(ECO_WORK)/unlisted.txt ]; then \
-	  echo "eco-except: $$(wc -l < $(ECO_WORK)/unlisted.txt) removed cells are not in the [frozen] exceptions"; exit 1; \
-	fi
-	@echo "eco-except: the $$(wc -l < $(ECO_WORK)/removed.txt) removed cells are all listed"
-
-# Writes the removed cells of the edit into the [frozen] exceptions
-eco-except-list: $(ECO_WORK)/edits.tcl
-	$(PYTHON_EXE) eco/$(ECO_NAME)/except_list.py $(ECO_WORK)/diff.txt signoff/embarras_lin_saturation.toml
-
-eco-except-bad: $(ECO_WORK)/edits.tcl
-	first=$$(grep -m1 '^removed ' $(ECO_WORK)/diff.txt | awk '{print $$2}'); \
-	  grep -v "'$$first'" signoff/embarras_lin_saturation.toml | sed "s/'$$first', //" > $(ECO_WORK)/bad_except.toml
-	@$(call expect_failure,eco_except,$(MAKE) --no-print-directory eco-except EXCEPT_TOML=$(ECO_WORK)/bad_except.toml,removed cells are not in,not in the .frozen. exceptions)
-
 # ----------------------------------------------------------------------------
-# Sign-off of releases 1.1 and 1.2: release 1.1, then the ECO
+# Sign-off of releases 1.1.1 and 1.2.1
 # ----------------------------------------------------------------------------
-# Every check of both runs even when an earlier one fails; the target fails
-# if any of them did. ECO_DONE marks the finished ECO database, which the
-# grade's frozen check starts from (grade/grade.mk).
+# Both flows run side by side at NUM_CORES each. Every check of both runs
+# even when an earlier one fails, and the target fails if any of them did.
+# ECO_DONE marks the finished 1.2.1 database, which the grade's frozen
+# check starts from (grade/grade.mk).
 ECO_DONE       = $(ECO_RESULTS)/eco.done
 
-signoff-releases: $(BASE_STAMP)
+signoff-releases:
 	@rm -f $(ECO_DONE); \
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	if $(MAKE) --no-print-directory eco eco-except; then \
+	$(MAKE) --no-print-directory saturation-final > $(SIGNOFF_LOGS)/saturation.log 2>&1 & saturation=$$!; \
+	if $(MAKE) --no-print-directory base; then \
+	  $(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	if wait $$saturation; then \
 	  touch $(ECO_DONE); \
 	  $(MAKE) --no-print-directory -k eco-signoff-checks || status=1; \
 	else \
@@ -315,10 +149,10 @@ signoff-releases: $(BASE_STAMP)
 	fi; \
 	exit $$status
 
-# Picture of the ECO database, the cells that 1.1 lacks in red
+# Picture of the 1.2.1 database, cells coloured by lane
 eco-png:
-	$(PYTHON_EXE) scripts/layout_png.py $(ECO_ODB) $(PICTURE) eco $(ECO_WORK)/frozen_cells.txt
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO_ODB) $(PICTURE) groups
 
-# Hand-off views of the ECO database, and their check against it
+# Hand-off views of the 1.2.1 database, and their check against it
 eco-views:
 	$(MAKE) --no-print-directory views-one views-compare FLOW_VARIANT=$(ECO_NAME) VIEWS_DIR=$(CURDIR)/build/views/$(ECO_NAME)
