@@ -161,9 +161,10 @@ Figure                             SS           FF
 =========
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low and may be driven
-from any domain. They reach only reset synchronizers, and each can be
-asserted alone with the effect given in the following table (interface
-section 5).
+from any domain. Each clears only two-stage synchronizers (``rst_n`` one in
+each clock domain), whose outputs reach one-bit registers and gate the
+stream ports, and each can be asserted alone with the effect given in the
+following table (interface section 5).
 
 =============  ===================================  ===========================================
 Reset          Release                              Effect when asserted alone
@@ -172,8 +173,10 @@ Reset          Release                              Effect when asserted alone
                high                                 samples in flight dropped (``dout_valid``
                                                     low), no table write, ``s_axis_tready``
                                                     low at once, the outstanding command
-                                                    answered CORE_RESET. Tables, dither history
-                                                    and transmit pipe keep running.
+                                                    answered CORE_RESET, or normally if its
+                                                    result had already crossed back
+                                                    (interface section 5.1). Tables, dither
+                                                    history and transmit pipe keep running.
 ``cfg_rst_n``  17th ``cfg_clk`` edge with           ``s_axis_tready`` and ``m_axis_tvalid`` low
                ``cfg_rst_n`` high                   at once, parser and response builder
                                                     cleared. The core, its registers and the
@@ -182,6 +185,19 @@ Reset          Release                              Effect when asserted alone
 
 ``cfg_rst_n`` must also reset the host's AXI4-Stream interfaces, so that both
 ends abandon open packets.
+
+``s_axis_tready`` falls with ``rst_n`` and ``cfg_rst_n``, and
+``m_axis_tvalid`` with ``cfg_rst_n``, through gates and without a clock.
+These paths run through a synchronizer's clear, which the sign-off timing
+does not trace, so ``make reset-ports`` reports them on the final database
+against the 1.25 ns that the ``cfg_clk`` period leaves after the port
+budget. In run 26 they took at most 313.4 ps at SS in release 1.1.1. A host
+that keeps running through a core reset sees ``s_axis_tready`` fall at an
+arbitrary point of a ``cfg_clk`` cycle. Where its stream interface samples
+``s_axis_tready`` in more than one flip-flop, ``rst_n`` should be asserted
+from a register on the falling edge of ``cfg_clk``, so that the output has
+settled before the next rising edge. ``cfg_rst_n`` resets the host's
+interfaces as well, so it needs no such care.
 
 5. Power
 ========
@@ -306,10 +322,10 @@ address 0x05 (doc/interface.rst, section 3.1) as an ECO on the 1.1 layout
   501 flip-flops each (492 or 493 in 1.1). The chain file of 1.2
   (``embarras_lin_scan_chains.txt`` of ``make eco-views``) replaces that of
   1.1, and tester patterns must be generated again from it.
-* **Timing models.** ``make eco-views`` writes the views of the ECO
-  database into build/views/saturation and checks them against the flat
-  block (``make views-compare``); each corner's model is written in a
-  session of its own. The models of 1.1 and 1.2 are compared in the
+* **Timing models.** At design commit c392d29 ``make eco-views`` writes the
+  views of the ECO database into build/views/saturation and checks them
+  against the flat block (``make views-compare``); each corner's model is
+  written in a session of its own. The models of 1.1 and 1.2 are compared in the
   following table, in ps, from the views of the 1.1 and 1.2 databases of run
   20 (runs/20_deterministic_release.rst), as scripts/views_table.py prints
   them (``python3 scripts/views_table.py build/views
@@ -455,3 +471,23 @@ build/views/grade. The figures below are those of release run 25
   chip's grid (section 5), so the grade is not claimed as a power drop-in:
   the chip must show that its grid holds its share at the grade's current
   before the grade takes 1.2's place.
+
+11. Releases 1.1.1, 1.2.1 and 1.3.1
+===================================
+
+Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset mend (doc/plan.rst, section
+13) and are not yet signed off (README). For chip integration they change
+the following against 1.1, 1.2 and 1.3.
+
+* **Configuration port.** A response leaves one ``cfg_clk`` edge later, at
+  most 8 cycles after the request's last word (interface section 4.1). The
+  stream ports fall with the reset pins as before (section 4).
+* **Pins, outline and grid.** Unchanged. Release 1.2.1 keeps 1.2's pins,
+  outline and M8 and M9 straps, and 1.3.1 keeps 1.2's pins, outline and
+  M9 layer, each checked by its sign-off's ``[frozen]`` table.
+* **Layout.** All three are placed, clocked and routed afresh. Release 1.2.1
+  is no longer an ECO on the 1.1 placement, so its placement, clock tree,
+  scan chains and views are new, and tester patterns come from its own
+  chain file.
+* **Views.** The tables above are of the signed-off releases. The views of
+  the mended releases are written once they are signed off.

@@ -62,8 +62,8 @@ Port                Dir   Width      Clock      Function
 -------------------
 
 Cycle 0 is the cycle that begins with the 18th rising edge of ``clk`` at
-which ``rst_n`` is high after a core reset (the first such edge counts as
-1). The core leaves reset at the start of cycle 0. The core keeps a 16-bit
+which ``rst_n`` is high after a core reset (the first such edge after the
+last fall of ``rst_n`` counts as 1). The core leaves reset at the start of cycle 0. The core keeps a 16-bit
 cycle stamp that is 0 in cycle 0, counts every cycle and wraps. The stamp
 appears in every response (section 4.4), so that the host and the testbench
 know the cycle in which a command took effect.
@@ -255,7 +255,16 @@ other sideband. The block executes requests one at a time in arrival order
 and sends exactly one response for each, in the same order. Every response
 has two words: a status word and a data word, with ``tlast`` on the data
 word. The block may hold ``s_axis_tready`` low at any time, for example while
-a command executes or a response waits for ``m_axis_tready``.
+a command executes or a response waits for ``m_axis_tready``. While a
+response waits on ``m_axis``, the block still takes every word of the next
+request, and then holds ``s_axis_tready`` low until the waiting response is
+taken. At the rated clocks, with ``m_axis_tready`` high and no reset, the
+status word of a request is on ``m_axis`` at most 8 ``cfg_clk`` cycles after
+the edge that took its last word, and ``s_axis_tready`` is low for at most
+7 cycles while a word is offered, because a request takes two edges to be
+sent, four to see the acknowledge (three core cycles and two synchronizer
+stages) and one to load the response, and one edge more where the previous
+command's acknowledge falls just after an edge.
 
 4.2 Request header
 ------------------
@@ -328,9 +337,9 @@ preload that is refused for its count or its freeze state but ends at the
 wrong word is refused with LENGTH, with 0 in its data word. A core reset
 never changes the status of a packet refused with COMMAND, LENGTH or RANGE.
 A preload cut by a core reset whose packet also ends at the wrong word is
-answered LENGTH with the number of segment words written before the reset.
-A packet that
-ends with an error is always consumed up to its ``tlast``, and the next word
+answered LENGTH with the number of segment words written before the reset,
+and with the stamp of the last of them, counted before the reset. A packet
+that ends with an error is always consumed up to its ``tlast``, and the next word
 is taken as a header.
 
 4.4 Preload rules
@@ -352,8 +361,8 @@ preload that ended with an error.
 ----------
 
 The stamp is the core cycle, modulo 2**16, given in the following table. It
-is 0 for every status other than OK, and for LENGTH on a preload that wrote
-nothing.
+is 0 for every status other than OK and LENGTH, and for LENGTH on a preload
+that wrote nothing.
 
 =======================  ==================================================
 Command                  Stamp
@@ -366,8 +375,9 @@ preload (OK or LENGTH)   cycle in which the last word written is in the write re
 Every preload word is in the write register in a cycle that is later than
 the previous word's and no later than the stamp. The cycles in between are
 free. A valid sample of its phase
-whose cycle ``t + 2`` falls inside the preload, from the cycle after the
-request's header was accepted up to the stamp, and whose segment is one of
+whose cycle ``t + 2`` falls inside the preload, from the cycle after the one
+in progress at the ``cfg_clk`` edge that accepted the request's header up to
+the cycle before the stamp, and whose segment is one of
 the preloaded segments, may read either the old or the new word: the order
 is free. Every other sample reads exactly as section 2.7 says. Such a
 sample may or may not count in SATURATED (section 3.1).
@@ -379,11 +389,12 @@ sample may or may not count in SATURATED (section 3.1).
 --------------
 
 ``rst_n`` going low puts the core in reset from the cycle that begins with
-the next rising edge of ``clk`` (cycle ``R``). Cycle ``R`` still runs
-normally, and the registers hold their reset values from cycle ``R + 1``.
-``s_axis_tready`` falls as soon as ``rst_n`` falls. The core is held in reset for
-at least 16 cycles, so that a pulse of any length is seen, and leaves it at
-cycle 0 of section 2.1. A core reset:
+the next rising edge of ``clk`` (cycle ``R``), or with the one after where
+the fall comes within a flip-flop's setup time of that edge. Cycle ``R``
+still runs normally, and the registers hold their reset values from cycle
+``R + 1``. The core is held in reset for at least 16 cycles, so that a pulse
+of any length is seen, and leaves it at cycle 0 of section 2.1. A core
+reset:
 
 * sets the registers of section 3 to their reset values and the LFSRs to
   their reset seeds
@@ -394,25 +405,41 @@ cycle 0 of section 2.1. A core reset:
   held in the write register in cycle ``R - 1`` or earlier
 * keeps the tables, the dither history and the transmit pipe, which runs on
   through the reset
-* ends the command that the configuration side has outstanding with status
-  CORE_RESET. Such a command is never executed after the reset, although it
-  may have been executed before it. A command whose last word was taken but
-  not yet passed to the core when the reset began always gets CORE_RESET. A command whose result had already
-  crossed back when the configuration side saw the reset gets its normal
-  response instead, so either answer is correct for a command in flight at a
-  core reset. A preload in progress is consumed to its ``tlast`` after the
-  reset, without further writes, and its data word gives the number of
-  segment words written
 
-``s_axis_tready`` is low while the core is in reset. ``m_axis`` is not
-affected, so a response that was being sent completes.
+``s_axis_tready`` falls as soon as ``rst_n`` falls, through a gate from the
+pin's synchronizer, and is low while the core is in reset. A word is taken
+only at a rising edge of ``cfg_clk`` at which ``s_axis_tready`` is high, so a
+word offered from the fall on stays on ``s_axis`` and is taken at the first
+edge after the reset at which ``s_axis_tready`` is high (section 5.4). One
+register decides at each edge whether the block takes the word. Where
+``rst_n`` falls within a flip-flop's setup time before an edge, that register
+and the host can differ on ``s_axis_tready`` at that edge (integration
+notes, section 4). ``m_axis`` is not affected, so a response that was being
+sent completes.
+
+A command is outstanding from the acceptance of its header until its status
+word is on ``m_axis``. A core reset ends the command that the configuration
+side has outstanding with status CORE_RESET. Such a command is never
+executed after the reset, although it may have been executed before it. A
+command whose last word was taken but not yet passed to the core when the
+reset began always gets CORE_RESET, and so does one whose last word is taken
+after the reset began, unless it is refused. A command whose result had
+already crossed back when the configuration side saw the reset gets its
+normal response instead, so either answer is correct for a command in
+flight at a core reset. A preload in progress is consumed to its ``tlast``
+after the reset, without further writes, and its data word gives the number
+of segment words written.
 
 5.2 Configuration reset
 -----------------------
 
 ``cfg_rst_n`` going low drops ``s_axis_tready`` and ``m_axis_tvalid`` at
-once, and the configuration registers are reset from the next rising edge of
-``cfg_clk``. The side leaves reset at the 17th rising edge of ``cfg_clk`` at
+once, through a gate from the pin's synchronizer, so a word offered on
+``s_axis`` is not taken and a response word on ``m_axis`` is not sent. The
+configuration side samples the fall at the next rising edge of ``cfg_clk``,
+or at the one after where the fall comes within a flip-flop's setup time of
+it, and its registers hold their reset values from the edge that follows.
+The side leaves reset at the 17th rising edge of ``cfg_clk`` at
 which ``cfg_rst_n`` is high (the first such edge counts as 1), so that a
 command that the core had taken before the reset has finished and its
 handshake has returned to rest. A configuration reset:
@@ -421,10 +448,14 @@ handshake has returned to rest. A configuration reset:
   of the command handshake
 * leaves every core register, the tables and the sample path unchanged
 * drops the response of a command whose request was raised before the
-  reset. That command may still execute in the core.
+  registers were reset. That command may still execute in the core, before
+  the configuration side leaves reset, and of a preload a leading run of its
+  complete segment words may be written.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are low while the configuration side
-is in reset. ``cfg_rst_n`` must also reset the host's stream interfaces, so
+is in reset. The core needs only ``clk``, so ``cfg_clk`` may be stopped while
+``cfg_rst_n`` is held low, once three rising edges of ``cfg_clk`` have come
+after the fall. ``cfg_rst_n`` must also reset the host's stream interfaces, so
 that both ends abandon their open packets: the first word that the block
 takes after the reset is a header, and the host discards a response that the
 reset cut short.

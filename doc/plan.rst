@@ -44,6 +44,7 @@ prefix_adder         Kogge-Stone adder of the LMS loops             several
 carry_save_tree      partial-product reduction to two rows          several
 clock_gate           wrapper of the ICG cell                        8
 tx_pipe              two 256-bit register ranks                     1
+cfg_input            request stream input register                  1
 cfg_parser           request parser and command sequencer           1
 cfg_response         two-word response on ``m_axis``                1
 cfg_handshake        configuration side of the command crossing     1
@@ -166,12 +167,21 @@ Table clock lead, mean (range)     46 (38-62)   29 (24-35)
 4.2 Resets
 ----------
 
-Each reset pin reaches only its two-stage synchronizer, which asserts
-asynchronously and releases on the clock. A stretch counter then holds the
-synchronized reset, and every other register uses it synchronously, because
-no ASAP7 scan flip-flop has an asynchronous reset. The core reset is held
-for at least 16 core cycles and released at the 18th ``clk`` edge at which
-``rst_n`` is high. The configuration reset is released at the 17th
+Each reset pin clears two-stage synchronizers, which assert asynchronously
+and release on the clock (``rst_n`` has one in each clock domain). A stretch
+counter then holds the synchronized reset, and every other register uses it
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. A
+synchronizer output falls with its pin, at any point of a cycle, so only
+one-bit registers sample it: the output and load registers of each stretch
+counter and the valid bit of the request input register. A wider register
+that took it as data could take the fall at one edge in some bits and not in
+others, which can move the parser to a state no transition leads to. The
+outputs also gate ``s_axis_tready`` and ``m_axis_tvalid`` directly, so the
+ports fall at once. The request input register holds each word for one edge
+before the parser takes it, and its valid bit records the port's transfer,
+so the parser takes exactly the words that the port took. The core reset is
+held for at least 16 core cycles and released at the 18th ``clk`` edge at
+which ``rst_n`` is high. The configuration reset is released at the 17th
 ``cfg_clk`` edge at which ``cfg_rst_n`` is high, which is about 40 ns and
 longer than the longest core command plus both synchronizer delays (second
 review, SR-2). The configuration side also sees ``rst_n`` through a
@@ -433,8 +443,11 @@ reduce it.
 11.3 Flow
 ---------
 
-``make eco`` builds the ECO and ``make signoff`` builds it after release
-1.1. The ECO is made in these steps:
+Up to design commit 3638f03 ``make eco`` builds the ECO and ``make
+signoff`` builds it after release 1.1. Release 1.2.1 is placed and routed
+afresh (section 13), and the stages below are kept in
+eco/saturation/eco_layout.mk, which the build does not include. The ECO is
+made in these steps:
 
 1. The patches in eco/saturation/ (RTL, model, testbench and golden data)
    are applied to a copy under build/eco/saturation/. The locked testbench
@@ -642,3 +655,48 @@ table's M5 straps and stacks. The grade takes both changes
 keep 1.x's grid. Release run 25 built it: the frozen M9 layer passes, the
 drop is 1.884 % on VDD and 2.109 % on VSS, and global route had no
 overflow with 2 and 4 % fewer tracks on M3 and M5 (runs/25_grade_release.rst).
+
+13. Reset mend
+==============
+
+Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset paths of section 4.2. Before
+them the synchronizer outputs, which fall with their pins, reached the
+parser's state, accept and status logic and the response builder as data.
+At one ``cfg_clk`` edge the bits of a register could then take a reset's
+fall apart, because the paths from the term to them differ in delay. A core
+reset just before an edge could move the parser from its execute state to
+idle with the request still raised, which hung the port until
+``cfg_rst_n``, and a configuration reset in mid-packet could raise a request
+whose command word had loaded only in part. tests/reset_skew shows both on
+the earlier RTL and none on the mended one.
+
+13.1 Change
+-----------
+
+A request input register (rtl/cfg_input.sv) holds each word for one edge
+before the parser. Its valid bit samples the port's transfer, which the
+synchronizer outputs gate, and nothing else in the configuration domain
+sees them but the stretchers' one-bit registers. The parser's ready looks
+at its next state, so the register costs one edge of latency and no
+throughput. The response builder advances on its internal live term, and
+the reset clears it before ``m_axis_tvalid`` can rise again. Each stretch
+counter loads from a one-bit register of its own, with a count one lower,
+so the 18th ``clk`` and 17th ``cfg_clk`` release edges stand.
+
+13.2 Layout
+-----------
+
+The change alters every configuration path, so releases 1.1.1 and the grade
+1.3.1 are new runs with their settings unchanged. Release 1.2 was an ECO on
+the 1.1 database, and its netlist comparison (eco/saturation/eco_diff.py)
+refuses a changed output port. On the mended base it cannot prove
+``s_axis_tready`` unchanged, because the ready now follows the parser's next
+state through two registers that synthesis leaves unnamed and numbers
+differently in the two netlists. Release 1.2.1 is therefore also a new run,
+of the patched copy with release 1.1's flow and settings (``make
+saturation-final``), beside 1.1.1. Its ``[frozen]`` table keeps the ports,
+pins, pin order and outline and the M8 and M9 straps against 1.1.1, so the
+pins and grid of 1.2 stand, while its placement, clock tree and views are
+new. The ECO's own targets (no 1.1 cell moved, at most 2,800 logic cells
+added) belong to an ECO and do not apply to a new run.
+
