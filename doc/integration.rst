@@ -191,7 +191,8 @@ ends abandon open packets.
 These paths run through a synchronizer's clear, which the sign-off timing
 does not trace, so ``make reset-ports`` reports them on the final database
 against the 1.25 ns that the ``cfg_clk`` period leaves after the port
-budget. In run 26 they took at most 313.4 ps at SS in release 1.1.1. A host
+budget. In run 26 they took at most 313.4, 278.4 and 286.6 ps at SS in
+releases 1.1.1, 1.2.1 and 1.3.1. A host
 that keeps running through a core reset sees ``s_axis_tready`` fall at an
 arbitrary point of a ``cfg_clk`` cycle. Where its stream interface samples
 ``s_axis_tready`` in more than one flip-flop, ``rst_n`` should be asserted

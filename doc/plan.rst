@@ -700,3 +700,16 @@ pins and grid of 1.2 stand, while its placement, clock tree and views are
 new. The ECO's own targets (no 1.1 cell moved, at most 2,800 logic cells
 added) belong to an ECO and do not apply to a new run.
 
+13.3 Outcome
+------------
+
+Run 26 built all three (runs/26_reset_mend_release.rst). Release 1.2.1's
+``[frozen]`` check passes, and the grade's sign-off fails only on one slew
+pin. Three items of the plan did not hold. The locked bench's ``workload``
+run misses its mark threshold on the netlists of 1.1.1 and 1.2.1, and so
+stops ``gatesim``, ``power`` and ``ir``, while it passes on their RTL and,
+now, on the grade. The clock tree came out with 65 to 71 ps of skew at SS,
+about twice 1.1's, and each release takes more hold buffers than the 1,500
+of the target. And the route ECO, which repairs setup and hold only, leaves
+slew misses on scan data pins in 1.1.1 and the grade.
+

@@ -54,6 +54,9 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 23   23_grade_release      routed, sign-off    +14.1    0         +7.1     0         0    --
 24   24_grade_grid         regridded run 23    --       --        --       --        --   --
 25   25_grade_release      routed, sign-off    +13.1    0         +6.7     0         0    --
+26   26_reset_mend_rel..   routed, 1.1.1       +20.2    0         +4.3     0         0    8,839
+26   26_reset_mend_rel..   routed, 1.2.1       +17.9    0         +4.1     0         0    8,930
+26   26_reset_mend_rel..   routed, grade       +17.3    0         +7.3     0         0    9,093
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -175,8 +178,13 @@ platform CI               landing of 1.0          536 s        --
                                                                22 steps passing, grade flow 346 s
 ``make signoff``          clean clone of 3638f03  13,332 s     1.1 and 1.2 at 8 threads beside the
                                                                grade at 6, run 25
+``make final`` (1.2.1)    clone of 85e14ba        7,749 s      8 threads, beside the 1.1.1 sign-off,
+                                                               the grade and CI, run 26
 ``make ci``               clean clone of 3638f03  505 s        through .ci/run with an empty HOME,
                                                                22 steps passing, grade flow 424 s
+``make ci``               clean clone of 130355c  997 s        through .ci/run with an empty HOME,
+                                                               25 steps passing, beside release
+                                                               1.2.1's flow at 8 threads, run 26
 ``make views``            run 16's database       6 min 55 s   with ``make views-compare``, 4
                                                                threads, beside the hold buffer
                                                                breakdown and the pictures

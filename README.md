@@ -22,7 +22,8 @@ lanes blue and green, other logic grey, transmit pipe orange.*
 
 Each release is given in the following table with the design commit that
 its release run built from a clean checkout and the documents commit that
-records the run. Every run is listed in runs/README.rst. Release 1.2 was
+records the run. Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset mend of
+doc/plan.rst section 13; their layouts are built and not yet signed off. Every run is listed in runs/README.rst. Release 1.2 was
 first signed off by run 19's run B (design commit 72363bf, documents
 commit 6144fb5), whose 1.1 stage a clean build did not repeat; run 20
 replaces it.
@@ -33,6 +34,7 @@ replaces it.
 | 1.1 | 30b2bae | 24e3b82 | run 16 (runs/16_port_clocks_release.rst) | SIGNOFF PASS, every own check passing |
 | 1.2 | c392d29 | 573aeb7 | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
 | 1.3 (1,228.8 MHz grade) | 3638f03 | e6da950 | run 25 (runs/25_grade_release.rst) | SIGNOFF OPEN for embarras_lin_1228 on the locked bench's items in signoff/pending, `[frozen]` passing; 1.1 and 1.2 SIGNOFF PASS again in the same run |
+| 1.1.1, 1.2.1 and 1.3.1 (reset mend) | 85e14ba (1.2.1's make rules and `[frozen]` table d8231e0) | DOCS_COMMIT | run 26 (runs/26_reset_mend_release.rst) | not signed off: SIGNOFF FAIL for embarras_lin (gatesim, power, ir, electrical) and embarras_lin_saturation (gatesim, power, ir), SIGNOFF FAIL for embarras_lin_1228 on one slew pin (electrical); hold buffers over 1,500 in all three |
 
 ## Targets and results
 
@@ -41,7 +43,8 @@ Each target is given in the following table with the 1.1 figures of run 16
 (design commit c392d29, runs/20_deterministic_release.rst) and the grade's
 figures of run 25 (design commit 3638f03, runs/25_grade_release.rst), whose
 limits are the grade's where they differ. The block is flat, so its timing is
-the flat timing.
+the flat timing. The figures of the mended releases 1.1.1, 1.2.1 and 1.3.1,
+none yet signed off, are in runs/26_reset_mend_release.rst.
 
 | Target | Limit | 1.1, run 16 | 1.2, run 20 | 1.3 grade, run 25 | Source |
 |---|---|---|---|---|---|
@@ -62,30 +65,58 @@ the flat timing.
 
 ## What is closed and what is open
 
-Releases 1.1 and 1.2 are signed off. Run 25, `make signoff` from a clean
-clone of 3638f03, rebuilt both with every database and recorded figure
-equal to run 20's, and both ended SIGNOFF PASS with every own check passing.
-`signoff lock` passes.
+The RTL at HEAD carries the reset mend of doc/plan.rst section 13: no
+register of the configuration domain takes a reset pin's asynchronous fall
+as data, so a reset near a `cfg_clk` edge no longer hangs the configuration
+port or runs a partly loaded command. tests/reset_skew passes on it and
+fails on the RTL before it; the locked bench's runs, coverage and mutants
+pass on the RTL of 1.1.1 and of the patched copy. The interface
+specification and integration notes describe the mended design, whose
+response leaves one `cfg_clk` edge later than before (interface section
+4.1).
 
-The 1,228.8 MHz grade (release 1.3, doc/plan.rst section 12) closes timing
-at 813.80 ps with 6.10 % SLVT and no RTL change, keeps 1.2's pins, outline
-and M9 layer (the sign-off's `[frozen]` check passes), drops 1.884 % and
-2.109 %, and every own check passes on it. Its sign-off ends SIGNOFF OPEN,
-not PASS, on the locked bench's items in signoff/pending: the bench's
-`workload` run misses its mark threshold at 813.80 ps (the marked sample
-leaves at 4 cycles as -30,594 against -31,000), which fails `bench`,
-`coverage`, `mutants` and the three bench goals. Its model checks pass,
-and `make grade-latency` stands in for the latency. The bench is locked, so
-the fix belongs to its owner.
+Releases 1.1 and 1.2 (run 20) and the grade 1.3 (run 25) stand as signed
+off in the table above and carry the fault. Their configuration port can
+hang, until `cfg_rst_n`, on a core reset that falls within a few hundred
+picoseconds of a `cfg_clk` edge while a command executes, and a
+configuration reset in mid-packet can execute a command whose word loaded
+only in part.
 
-Also open for the grade: its LEF differs from 1.2's by the obstruction on
-the SLVT implant layers, so `make grade-lef-compare` fails; the port
-register class takes 773 hold buffers against a budget of 768 (the cap of
-33 ps leaves trunks short of their lead); the grade is not claimed as a
-power drop-in (doc/integration.rst section 10). Hold at FF stays +3.5 ps
-in 1.2. Builds at other thread counts than 8 (1.x) and 6 (grade) were not
-run, and the VDD drop spread of 0.104 % between two 1.1 builds of run 19
-and 20 has no single cause found.
+Run 26 built the mended releases, and none is signed off yet:
+
+* **1.1.1** (embarras_lin): SIGNOFF FAIL on `gatesim`, `power`, `ir` and
+  `electrical`, and the hold buffer count, 1,749 against 1,500.
+* **1.2.1** (embarras_lin_saturation): SIGNOFF FAIL on `gatesim`, `power`
+  and `ir`, with `[frozen]` passing against 1.1.1, and 1,655 hold buffers.
+* **1.3.1** (embarras_lin_1228): SIGNOFF FAIL on one slew pin at SS
+  (`electrical`, 0.3289 ns against 0.32 on a scan data pin), every other
+  check passing, the locked bench's `workload` run among them, and 1,843
+  hold buffers.
+
+The `gatesim` misses of 1.1.1 and 1.2.1 are the locked bench's `workload`
+run: its fixed mark threshold of -31,000 passes on the RTL (-31,473 at 4
+cycles) and misses on the netlists (-30,660 at 4 cycles on 1.1.1), whose
+runs take another random course through the bench's background traffic.
+`power` and `ir` take that run's activity and stop with it. The slew misses
+of 1.1.1 (5 pins) and the grade lie on scan data pins after the route,
+which the route ECO does not repair for slew. The hold buffer rise in all
+three follows a clock tree with a skew of 65 to 71 ps at SS, against about
+38 ps before, on tools that repeat the earlier RTL's synthesis and
+placement; its cause was not traced (runs/26_reset_mend_release.rst).
+
+Release 1.2.1 is placed and routed afresh rather than made as an ECO on
+1.1.1, because the ECO's netlist comparison cannot prove `s_axis_tready`
+unchanged on the mended base (doc/plan.rst section 13.2). It keeps 1.2's
+pins, outline and M8 and M9 straps (`[frozen]`), so the ECO's own targets
+(no 1.1 cell moved, at most 2,800 cells added) do not apply to it. The
+ECO's stages stay in eco/saturation/eco_layout.mk, outside the build and
+CI, and run at design commit 3638f03.
+
+Still open for the grade from run 25: its LEF differs from 1.2's by the
+obstruction on the SLVT implant layers (`make grade-lef-compare` fails),
+and its sign-off is open on the locked bench's `workload` run at 813.80 ps.
+The grade is not claimed as a power drop-in (doc/integration.rst section
+10). Builds at other thread counts than 8 (1.x) and 6 (grade) were not run.
 
 Known limitations: the table macro has a typical-only Liberty, so paths
 through the tables and the IR drop (3 mW per table assumed, 3.34 mW in the
@@ -95,13 +126,18 @@ The timing models' earliest clock-to-output is their latest one. The
 sign-off mutation run reports two survivors that cannot change a port
 (tb/README.rst, section 6). The project's clock gate check catches the
 first (`!freeze` stuck at 1 in a lane's clock gate enable), and the
-argument for the second stands. The 1.1 database that build/ makes from
-c392d29 on is not run 16's (VDD drop 2.886 %, setup at SS +21.0 ps in run
-20): the machine's tools changed after run 16, and the port register trunks
-are ordered by name since c392d29. Release 1.2's threshold swap stage looks
-cells up by name and misses those whose names hold brackets; it is kept so
-that 1.2 builds the same database, and the grade uses a lookup without that
-gap.
+argument for the second stands. The sign-off timing does not trace through
+a flip-flop's clear, so the reset pins' paths to the stream ports are
+reported by `make reset-ports` (integration notes section 4). The reset
+skew simulation models no metastability, and it leaves out a core reset
+falling just before an edge at which a word is offered, where the host and
+the block can differ by the specification (interface section 5.1). Release
+1.2's threshold swap stage looks cells up by name and misses those whose
+names hold brackets; it is kept so that 1.2 builds the same database, and
+the grade uses a lookup without that gap. The 1.1 database that build/
+made from c392d29 to 3638f03 is not run 16's (VDD drop 2.886 %, setup at SS
++21.0 ps in run 20): the machine's tools changed after run 16, and the port
+register trunks are ordered by name since c392d29.
 
 ## Tools and commands
 
@@ -113,17 +149,19 @@ SIGNOFF PASS from `signoff run` on each of its configurations in signoff/.
 The test command is `make ci`. It runs the model tests, the unit checks, the
 sign-off function checks, the clock gate check, the flow through global
 placement with `signoff run --early` on the placed database, the scan shift
-simulation and the own checks on their bad inputs, and ends with a line of
-passed and failed counts, and runs the grade's lock and design checks,
-synthesis, floorplan check and flow through global placement with its early
-sign-off beside the 1.x steps. From a clean clone of 3638f03 through
-.ci/run with an empty HOME it took 505 s (22 steps passing).
+simulation, the reset skew simulation and the own checks on their bad
+inputs, and ends with a line of passed and failed counts, and runs the
+grade's lock and design checks, synthesis, floorplan check and flow through
+global placement with its early sign-off beside the 1.x steps. From a
+clean clone of 130355c through .ci/run with an empty HOME it took 997 s (25
+steps passing), beside release 1.2.1's flow at 8 threads.
 
-`make signoff` builds release 1.1 from the RTL to the GDS, then the ECO, and
-beside them the 1,228.8 MHz grade (`make grade`, build variant `grade`), and
-runs the sign-off of each with the own checks (tests/README.rst). `make eco`
-builds the ECO alone: it applies the patches of eco/saturation/ to a copy
-under build/eco/saturation/ and makes the change on the 1.1 database.
+`make signoff` builds release 1.1.1 from the RTL to the GDS, release 1.2.1
+beside it (`make saturation-final`: the patches of eco/saturation/ applied
+to a copy under build/eco/saturation/, then release 1.1's flow, build
+variant `saturation`), and the 1,228.8 MHz grade (`make grade`, build
+variant `grade`), and runs the sign-off of each with the own checks
+(tests/README.rst).
 `make views` writes the hand-off views of all three into build/views
 (the grade's LEF comparison with 1.2's fails, see above), and
 `make views-compare` checks them against the flat block (doc/integration.rst).
@@ -132,15 +170,15 @@ under build/eco/saturation/ and makes the change on the 1.1 database.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL of release 1.1, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.1.1, one module per file |
 | tb/ | self-checking testbench and the table macro's simulation model (tb/README.rst) |
 | model/ | bit-exact Python reference model and the case generator |
-| tests/ | golden cases (generated), unit checks, scan shift, four-state and clock gate simulations; the own checks and their bad inputs are in tests/README.rst |
+| tests/ | golden cases (generated), unit checks, scan shift, four-state, clock gate and reset skew simulations; the own checks and their bad inputs are in tests/README.rst |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | OpenROAD-flow-scripts configuration, hooks and the project's own stages (scan stitching, shift hold repair, route ECO, views) |
-| eco/saturation/ | patches and flow settings of the saturation count ECO (release 1.2) |
+| eco/saturation/ | patches and flow settings of the saturation count (release 1.2.1), and the stages of release 1.2's ECO outside the build (eco_layout.mk) |
 | grade/ | settings, targets and design file of the 1,228.8 MHz grade (release 1.3), and its step 1 measurement scripts |
 | scripts/ | CI driver, floorplan, placement, SLVT and clock checks, pictures, views |
-| signoff/ | sign-off configurations of 1.1 (embarras_lin.toml), the ECO (embarras_lin_saturation.toml) and the grade (embarras_lin_1228.toml), locked limits, pending items |
+| signoff/ | sign-off configurations of 1.1.1 (embarras_lin.toml), 1.2.1 (embarras_lin_saturation.toml) and the grade (embarras_lin_1228.toml), locked limits, pending items |
 | doc/ | plan, interface specification, integration notes, design review |
 | runs/ | run table, run records with pictures and the recorded sign-off figures (runs/signoff.csv) |
