@@ -34,7 +34,7 @@ replaces it.
 | 1.1 | 30b2bae | 24e3b82 | run 16 (runs/16_port_clocks_release.rst) | SIGNOFF PASS, every own check passing |
 | 1.2 | c392d29 | 573aeb7 | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
 | 1.3 (1,228.8 MHz grade) | 3638f03 | e6da950 | run 25 (runs/25_grade_release.rst) | SIGNOFF OPEN for embarras_lin_1228 on the locked bench's items in signoff/pending, `[frozen]` passing; 1.1 and 1.2 SIGNOFF PASS again in the same run |
-| 1.1.1, 1.2.1 and 1.3.1 (reset mend) | 85e14ba (1.2.1's make rules and `[frozen]` table d8231e0) | DOCS_COMMIT | run 26 (runs/26_reset_mend_release.rst) | not signed off: SIGNOFF FAIL for embarras_lin (gatesim, power, ir, electrical) and embarras_lin_saturation (gatesim, power, ir), SIGNOFF FAIL for embarras_lin_1228 on one slew pin (electrical); hold buffers over 1,500 in all three |
+| 1.1.1, 1.2.1 and 1.3.1 (reset mend) | 85e14ba (1.2.1's make rules and `[frozen]` table d8231e0) | 749cf07 | run 26 (runs/26_reset_mend_release.rst) | not signed off: SIGNOFF FAIL for embarras_lin (gatesim, power, ir, electrical) and embarras_lin_saturation (gatesim, power, ir), SIGNOFF FAIL for embarras_lin_1228 on one slew pin (electrical); hold buffers over 1,500 in all three |
 
 ## Targets and results
 
