@@ -709,7 +709,7 @@ pin. Three items of the plan did not hold. The locked bench's ``workload``
 run misses its mark threshold on the netlists of 1.1.1 and 1.2.1, and so
 stops ``gatesim``, ``power`` and ``ir``, while it passes on their RTL and,
 now, on the grade. The clock tree came out with 65 to 71 ps of skew at SS,
-about twice 1.1's, and each release takes more hold buffers than the 1,500
+against 37.8 ps in run 06, and each release takes more hold buffers than the 1,500
 of the target. And the route ECO, which repairs setup and hold only, leaves
 slew misses on scan data pins in 1.1.1 and the grade.
 

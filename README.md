@@ -100,15 +100,17 @@ runs take another random course through the bench's background traffic.
 `power` and `ir` take that run's activity and stop with it. The slew misses
 of 1.1.1 (5 pins) and the grade lie on scan data pins after the route,
 which the route ECO does not repair for slew. The hold buffer rise in all
-three follows a clock tree with a skew of 65 to 71 ps at SS, against about
-38 ps before, on tools that repeat the earlier RTL's synthesis and
-placement; its cause was not traced (runs/26_reset_mend_release.rst).
+three follows a clock tree with a skew of 65 to 71 ps at SS, against 37.8 ps
+in run 06, the last clock report on record, on tools that repeat the
+earlier RTL's synthesis and placement; its cause was not traced
+(runs/26_reset_mend_release.rst).
 
 Release 1.2.1 is placed and routed afresh rather than made as an ECO on
 1.1.1, because the ECO's netlist comparison cannot prove `s_axis_tready`
 unchanged on the mended base (doc/plan.rst section 13.2). It keeps 1.2's
-pins, outline and M8 and M9 straps (`[frozen]`), so the ECO's own targets
-(no 1.1 cell moved, at most 2,800 cells added) do not apply to it. The
+pins, outline and M8 and M9 straps (`[frozen]`). As a new run it is not
+held to the ECO's own targets (no 1.1 cell moved, at most 2,800 cells
+added), which 1.2 met in run 20. The
 ECO's stages stay in eco/saturation/eco_layout.mk, outside the build and
 CI, and run at design commit 3638f03.
 
