@@ -54,6 +54,12 @@ export ECO_SETUP_MARGIN        = 8
 export ECO_HOLD_MARGIN         = 2
 export ECO_PORT_HOLD_MARGIN    = 15
 
+# Slew and capacitance margins of the ECO's repair, in percent of the
+# Liberty limits (320 ps of slew at SS), for the step from the first
+# detailed route to the second, which follows the same global route.
+export ECO_SLEW_MARGIN         = 10
+export ECO_CAP_MARGIN          = 10
+
 # Table clock pins ahead of the lane registers
 export TABLE_CLOCK_LEAD_PS     = 50
 

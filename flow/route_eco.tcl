@@ -139,7 +139,19 @@ if {$mode eq "func"} {
     puts [format "route_eco: func sizing pass %d: worst setup %.1f ps with the extracted parasitics" $pass $worst]
     if {$worst < $last + 0.1} break
   }
-  if {$worst < 0} {
+
+  # Slew and capacitance are repaired on the extracted route, once the
+  # sizing passes are done, because a buffered net would take the old
+  # net's parasitics from a second read of the SPEF. The repair at global
+  # route works on estimates, and the sign-off of run 26 found five pins
+  # over the 320 ps limit at SS (a scan data net at 0.349 ns, and a capture
+  # register driving three gates at 0.334 ns).
+  set slew_before [sta::max_slew_violation_count]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  puts [format "route_eco: func slew repair: %d pins over the limit before, %d after, at a margin of %d %%" \
+          $slew_before [sta::max_slew_violation_count] $::env(ECO_SLEW_MARGIN)]
+
+  if {[eco_worst_setup] < 0} {
     repair_timing -setup -setup_margin $margin -verbose
   }
   repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)  -verbose
