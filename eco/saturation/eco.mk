@@ -13,7 +13,7 @@ ORFS_ECO      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ECO_NAME) \
                 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: eco-source base FORCE
+.PHONY: eco-source eco-source-copy base FORCE
 
 # ----------------------------------------------------------------------------
 # Release 1.1 database, reused while its inputs are unchanged
@@ -45,8 +45,13 @@ FORCE:
 # ----------------------------------------------------------------------------
 # The copy is made afresh in a scratch folder and synchronized by content,
 # so a file keeps its date unless the patches change it, and the flow does
-# not synthesize again for nothing.
+# not synthesize again for nothing. `make signoff` runs the 1.2.1 and grade
+# lanes side by side, and each makes the copy, so one waits for the other.
 eco-source:
+	mkdir -p $(dir $(ECO_DIR))
+	flock $(ECO_DIR).lock $(MAKE) --no-print-directory eco-source-copy
+
+eco-source-copy:
 	rm -rf $(ECO_DIR).new
 	mkdir -p $(ECO_DIR).new
 	cp -r rtl tb model tests $(ECO_DIR).new/
