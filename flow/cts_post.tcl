@@ -165,7 +165,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] supply_pins.tcl]
 allow_scan_flop_sizes
-repair_timing_helper
+repair_timing_helper -setup
+hold_repair -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -154,9 +154,9 @@ if {$mode eq "func"} {
   if {[eco_worst_setup] < 0} {
     repair_timing -setup -setup_margin $margin -verbose
   }
-  repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)  -verbose
+  hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  hold_repair -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   scan_port_hold_repair $::env(ECO_PORT_HOLD_MARGIN)
 }
 detailed_placement

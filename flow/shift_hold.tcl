@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+hold_repair -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 scan_port_hold_repair $::env(SHIFT_PORT_HOLD_MARGIN)
 
 # The new cells join the supply nets here; no later stage connects them.

@@ -1,5 +1,5 @@
 # ============================================================================
-# supply_pins.tcl : supply pins that are on no net, and the scan flop sizes
+# supply_pins.tcl : supply pins on no net, scan flop sizes, hold cells
 # ============================================================================
 
 # Instances with a VDD or VSS pin on no net. Sessions that add cells call
@@ -59,4 +59,18 @@ proc allow_scan_flop_sizes {} {
   }
   unset_dont_use $cells
   puts "allow_scan_flop_sizes: [llength $cells] SDFH library cells open to the resizer"
+}
+
+# The platform's list of barred cells names every *xp* cell, and with them
+# the HB delay cells. Hold repair inserts the buffer with the most delay per
+# area, which is BUFx2 while they are barred. HB1xp67 gives more delay in
+# less area, so each hold repair opens the RVT delay cells for its own call.
+proc hold_repair {args} {
+  set cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
+  if {[llength $cells] == 0} {
+    error "hold_repair: no HB delay cell in the loaded libraries"
+  }
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
 }

@@ -39,15 +39,16 @@ set block [ord::get_db_block]
 # Hold buffers
 # ----------------------------------------------------------------------------
 # repair_timing -hold names its buffers holdN. Every one of them must be a
-# plain buffer, or the chain walk below would lose its way.
+# plain buffer or an HB delay cell, or the chain walk below would lose its
+# way.
 set hold_pattern {^hold[0-9]+$}
 set hold_masters [dict create]
 set hold_count 0
 foreach inst [$block getInsts] {
   if {![regexp $hold_pattern [$inst getName]]} continue
   set master_name [[$inst getMaster] getName]
-  if {![string match BUF* $master_name]} {
-    puts "hold_buffers: [$inst getName] is a $master_name, not a buffer"
+  if {![regexp {^(BUF|HB)} $master_name]} {
+    puts "hold_buffers: [$inst getName] is a $master_name, not a buffer or delay cell"
     exit 1
   }
   dict incr hold_masters $master_name
@@ -127,7 +128,7 @@ proc is_port_register {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
