@@ -713,3 +713,34 @@ against 37.8 ps in run 06, and each release takes more hold buffers than the 1,5
 of the target. And the route ECO, which repairs setup and hold only, leaves
 slew misses on scan data pins in 1.1.1 and the grade.
 
+
+13.4 Hold cells and slew repair
+-------------------------------
+
+Two flow changes answer the last two items, and release run 27 builds all
+three releases with them from the same placements as run 26.
+
+Every hold repair of the flow (the tree stage, the shift hold stage and the
+route ECO) opens the RVT HB delay cells for its own call
+(``hold_repair`` in flow/supply_pins.tcl). The platform's list of barred
+cells names every ``*xp*`` cell, the HB cells among them, so the repair,
+which inserts the buffer with the most hold delay per area, used BUFx2
+(0.073 um2). It now takes HB4xp67 (0.102 um2), the HB cell with the most
+delay per area. The tree stage repairs setup first and hold after it, in
+two calls, as the single call did inside. The hold buffers in the tree
+stage's database, on the same placements in both runs, are given in the
+following table.
+
+============================  ====================  ====================
+Release                       BUFx2 (run 26)        HB4xp67 (run 27)
+============================  ====================  ====================
+1.1.1                         1,454                 788
+1.2.1                         1,356                 733
+1.3.1                         1,352                 771
+============================  ====================  ====================
+
+The route ECO repairs slew and capacitance on the extracted route
+(``repair_design`` with margins of 10 %), once its sizing passes are done
+and ahead of its buffering and hold repairs. The repair at global route
+works on estimates, and run 26 found pins over the 320 ps limit at SS after
+the second detailed route, which follows the same global route.

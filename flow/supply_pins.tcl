@@ -63,8 +63,8 @@ proc allow_scan_flop_sizes {} {
 
 # The platform's list of barred cells names every *xp* cell, and with them
 # the HB delay cells. Hold repair inserts the buffer with the most delay per
-# area, which is BUFx2 while they are barred. HB1xp67 gives more delay in
-# less area, so each hold repair opens the RVT delay cells for its own call.
+# area, which is BUFx2 while they are barred and HB4xp67 once they are
+# open, so each hold repair opens the RVT delay cells for its own call.
 proc hold_repair {args} {
   set cells [get_lib_cells -quiet {*/HB?xp67_ASAP7_75t_R}]
   if {[llength $cells] == 0} {
