@@ -477,8 +477,9 @@ build/views/grade. The figures below are those of release run 25
 ===================================
 
 Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset mend (doc/plan.rst, section
-13) and are not yet signed off (README). For chip integration they change
-the following against 1.1, 1.2 and 1.3.
+13). Release 1.3.1 is signed off, and 1.1.1 and 1.2.1 are open on the
+locked bench's items alone (README). For chip integration they change the
+following against 1.1, 1.2 and 1.3.
 
 * **Configuration port.** A response leaves one ``cfg_clk`` edge later, at
   most 8 cycles after the request's last word (interface section 4.1). The
@@ -490,5 +491,11 @@ the following against 1.1, 1.2 and 1.3.
   is no longer an ECO on the 1.1 placement, so its placement, clock tree,
   scan chains and views are new, and tester patterns come from its own
   chain file.
-* **Views.** The tables above are of the signed-off releases. The views of
-  the mended releases are written once they are signed off.
+* **Hold cells.** Hold repair uses the HB4xp67 delay cell, which 1.1, 1.2
+  and 1.3 did not use, and each port register takes one hold cell on its
+  D input.
+* **Views.** The tables above are of the releases before the mend. Release
+  run 27 wrote the views of the mended releases at design commit 01143d4
+  (``make views views-compare``, each corner's model in a session of its
+  own), and the grade's LEF equals 1.2.1's. They are build products of
+  that commit and were not compared with the earlier releases' views.

@@ -703,22 +703,23 @@ added) belong to an ECO and do not apply to a new run.
 13.3 Outcome
 ------------
 
-Run 26 built all three (runs/26_reset_mend_release.rst). Release 1.2.1's
-``[frozen]`` check passes, and the grade's sign-off fails only on one slew
-pin. Three items of the plan did not hold. The locked bench's ``workload``
-run misses its mark threshold on the netlists of 1.1.1 and 1.2.1, and so
-stops ``gatesim``, ``power`` and ``ir``, while it passes on their RTL and,
-now, on the grade. The clock tree came out with 65 to 71 ps of skew at SS,
-against 37.8 ps in run 06, and each release takes more hold buffers than the 1,500
-of the target. And the route ECO, which repairs setup and hold only, leaves
-slew misses on scan data pins in 1.1.1 and the grade.
-
+Release run 27 built all three (runs/27_hold_cells_release.rst). Release
+1.3.1 is signed off, and 1.2.1's ``[frozen]`` check passes. The sign-off of
+1.1.1 and 1.2.1 stays open on the locked bench's ``workload`` run on their
+netlists, which passes on their RTL: with seed 1 the netlist build takes
+another random course through the bench, since the simulator draws every
+process's random values from one generator in the order in which it runs
+them, and the marked sample then misses the bench's fixed threshold.
+Their ``power`` and ``ir`` checks take the workload run with seed 3. The
+hold buffers (870, 852 and 847) are within the target of 1,500, and no pin
+is over the slew limit, with the flow changes of section 13.4.
 
 13.4 Hold cells and slew repair
 -------------------------------
 
-Two flow changes answer the last two items, and release run 27 builds all
-three releases with them from the same placements as run 26.
+Two flow changes, from the tree stage on, brought the hold buffers within
+the target and the slew within the limit. The placements are those of the
+flow before them.
 
 Every hold repair of the flow (the tree stage, the shift hold stage and the
 route ECO) opens the RVT HB delay cells for its own call
@@ -727,7 +728,9 @@ cells names every ``*xp*`` cell, the HB cells among them, so the repair,
 which inserts the buffer with the most hold delay per area, used BUFx2
 (0.073 um2). It now takes HB4xp67 (0.102 um2), the HB cell with the most
 delay per area. The tree stage repairs setup first and hold after it, in
-two calls, as the single call did inside. The hold buffers in the tree
+two calls, as the single call did inside. The repair inside the platform's
+global route stage, which the flow does not hook, keeps BUFx2 (26, 46 and
+4 of them in the final databases of 1.1.1, 1.2.1 and 1.3.1). The hold buffers in the tree
 stage's database, on the same placements in both runs, are given in the
 following table.
 

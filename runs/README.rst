@@ -57,6 +57,9 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 26   26_reset_mend_rel..   routed, 1.1.1       +20.2    0         +4.3     0         0    8,839
 26   26_reset_mend_rel..   routed, 1.2.1       +17.9    0         +4.1     0         0    8,930
 26   26_reset_mend_rel..   routed, grade       +17.3    0         +7.3     0         0    9,093
+27   27_hold_cells_rel..   routed, 1.1.1       +16.3    0         +3.8     0         0    8,799
+27   27_hold_cells_rel..   routed, 1.2.1       +11.6    0         +6.8     0         0    8,895
+27   27_hold_cells_rel..   routed, grade       +16.0    0         +7.6     0         0    9,046
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -132,6 +135,13 @@ failed the frozen M9 layer. Run 25, ``make signoff`` from a clean clone of
 row gives the grade, whose sign-off ends OPEN on the locked bench's items
 alone, and its 1.1 and 1.2 databases are run 20's.
 
+Runs 26 and 27 are release runs of the reset mend (doc/plan.rst section
+13), with a row for each release. Run 26 built the three layouts, which
+failed their sign-offs on slew, the hold buffer target and the locked
+bench. Run 27, ``make signoff`` from a clean clone of 01143d4 with the HB
+hold cells and the route ECO's slew repair, ends SIGNOFF PASS for the grade
+and SIGNOFF OPEN for 1.1.1 and 1.2.1 on the items of signoff/pending.
+
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed
 placement is shown in 05_table_feed.png (tables dark, halos orange, M8 and M9
@@ -185,6 +195,11 @@ platform CI               landing of 1.0          536 s        --
 ``make ci``               clean clone of 130355c  997 s        through .ci/run with an empty HOME,
                                                                25 steps passing, beside release
                                                                1.2.1's flow at 8 threads, run 26
+``make signoff``          clean clone of 01143d4  12,626 s     three lanes side by side at 5 threads
+                                                               each, run 27
+``make views``            run 27's databases      17 min       ``make views views-compare`` at 3
+                                                               threads, beside the sign-off of 1.1.1
+                                                               and 1.2.1
 ``make views``            run 16's database       6 min 55 s   with ``make views-compare``, 4
                                                                threads, beside the hold buffer
                                                                breakdown and the pictures

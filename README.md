@@ -23,7 +23,7 @@ lanes blue and green, other logic grey, transmit pipe orange.*
 Each release is given in the following table with the design commit that
 its release run built from a clean checkout and the documents commit that
 records the run. Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset mend of
-doc/plan.rst section 13; their layouts are built and not yet signed off. Every run is listed in runs/README.rst. Release 1.2 was
+doc/plan.rst section 13, and 1.3.1 alone of them is signed off. Every run is listed in runs/README.rst. Release 1.2 was
 first signed off by run 19's run B (design commit 72363bf, documents
 commit 6144fb5), whose 1.1 stage a clean build did not repeat; run 20
 replaces it.
@@ -34,34 +34,34 @@ replaces it.
 | 1.1 | 30b2bae | 24e3b82 | run 16 (runs/16_port_clocks_release.rst) | SIGNOFF PASS, every own check passing |
 | 1.2 | c392d29 | 573aeb7 | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
 | 1.3 (1,228.8 MHz grade) | 3638f03 | e6da950 | run 25 (runs/25_grade_release.rst) | SIGNOFF OPEN for embarras_lin_1228 on the locked bench's items in signoff/pending, `[frozen]` passing; 1.1 and 1.2 SIGNOFF PASS again in the same run |
-| 1.1.1, 1.2.1 and 1.3.1 (reset mend) | 85e14ba (1.2.1's make rules and `[frozen]` table d8231e0) | 749cf07 | run 26 (runs/26_reset_mend_release.rst) | not signed off: SIGNOFF FAIL for embarras_lin (gatesim, power, ir, electrical) and embarras_lin_saturation (gatesim, power, ir), SIGNOFF FAIL for embarras_lin_1228 on one slew pin (electrical); hold buffers over 1,500 in all three |
+| 1.3.1 (grade, reset mend) | 01143d4 | e979d59 | run 27 (runs/27_hold_cells_release.rst) | SIGNOFF PASS for embarras_lin_1228, every own check passing |
+| 1.1.1 and 1.2.1 (reset mend) | 01143d4 (pending rows and power seed 8557938) | e979d59 | run 27 | SIGNOFF OPEN for embarras_lin and embarras_lin_saturation on the locked bench's `workload` run on their netlists (signoff/pending), every own check passing |
 
 ## Targets and results
 
-Each target is given in the following table with the 1.1 figures of run 16
-(design commit 30b2bae), the 1.2 figures of run 20
-(design commit c392d29, runs/20_deterministic_release.rst) and the grade's
-figures of run 25 (design commit 3638f03, runs/25_grade_release.rst), whose
-limits are the grade's where they differ. The block is flat, so its timing is
-the flat timing. The figures of the mended releases 1.1.1, 1.2.1 and 1.3.1,
-none yet signed off, are in runs/26_reset_mend_release.rst.
+Each target is given in the following table with the figures of the mended
+releases from release run 27 (design commit 01143d4,
+runs/27_hold_cells_release.rst), whose limits are the grade's where they
+differ. The block is flat, so its timing is the flat timing. The figures of
+the releases before the mend are in their run records (1.1 run 16, 1.2 run
+20, 1.3 run 25).
 
-| Target | Limit | 1.1, run 16 | 1.2, run 20 | 1.3 grade, run 25 | Source |
+| Target | Limit | 1.1.1 | 1.2.1 | 1.3.1 grade | Source |
 |---|---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C) / TT / FF, 5 % OCV, 27 ps uncertainty, 904.22 ps (grade 813.80 ps) | slack >= 0 | func +20.2 / +253.5 / +329.5 ps, shift +29.4 / +296.5 / +439.6 ps | func +12.6 / +251.7 / +307.6 ps, shift +60.1 / +304.2 / +433.5 ps | func +13.1 / +146.9 / +201.8 ps, shift +13.1 / +268.7 / +390.3 ps | sign-off `slack`  |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +23.3 / +14.5 / +4.5 ps, both modes | +20.9 / +12.1 / +3.5 ps, both modes | +22.2 / +12.4 / +6.7 ps, both modes (goal at least +6 ps at FF) | sign-off `slack`  |
-| Port register window at SS | at most 45.2 ps (grade 40.69 ps) | 38.3 ps | 39.4 ps | 39.07 ps | sign-off `clocks`  |
-| Throughput, count in to sample out, transmit bus latency | 8 samples per cycle, at most 10 cycles, exactly 2 cycles | 8.000, 4, 2 | 8.000, 4, 2 | bench `workload` misses its mark threshold (pending); 8.000 and 2 printed, 4 cycles by `make grade-latency` | bench `workload`  |
-| SLVT share of cells | at most 25 % | 0 % of 46,340 | 0 % | 6.10 % of 48,868 | scripts/check_vt.tcl on the final database  |
-| Starting utilization | 53 % | 52.85 % (317 rows) | floorplan of 1.1, all floorplan targets met | 53.38 %, all floorplan targets met | scripts/check_floorplan.tcl  |
-| Outline | 2:1 rectangle | 179.82 x 89.91 um die (16,168 um2) | same, sign-off `frozen` | same; ports, pins, order, outline and M9 layer `frozen` against 1.2 | sign-off `goals`  |
-| Static IR drop per rail, 3 mW per table (grade 3.34 mW) | 3 % | VDD 2.87 %, VSS 2.63 % | VDD 2.894 %, VSS 2.631 % | VDD 1.884 %, VSS 2.109 % | sign-off `ir`  |
-| Standard cells | planned 44,450 at synthesis, ceiling 90,000 | 44,450 synthesized, 41,436 logic, 46,869 placed | 45,119 synthesized (patched copy), 42,058 logic, 47,986 placed | 45,119 synthesized, 48,868 placed | sign-off `size`, `placement`  |
-| ECO: existing logic cells moved, logic cells added (fill and decap excluded) | none, at most 2,800 (estimate 800 to 1,400) | not applicable | none moved, 41 removed, 119 resized in place, 1,157 added | not applicable | sign-off `frozen`, eco/saturation/check_cells.py  |
-| Hold buffers | at most 1,500 | 1,395 | 1,472 (1,396 in its 1.1 database) | 1,183 (budget 1,434) | scripts/hold_buffers.tcl  |
+| Setup at SS (0.63 V, 100 C) / TT / FF, 5 % OCV, 27 ps uncertainty, 904.22 ps (grade 813.80 ps) | slack >= 0 | func +16.3 / +250.9 / +298.9 ps, shift +45.6 ps at SS | func +11.6 / +244.9 / +293.9 ps, shift +45.7 ps at SS | func +16.0 / +166.2 / +213.4 ps, shift +47.1 ps at SS | sign-off `slack`  |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +20.8 / +13.0 / +3.8 ps | +21.9 / +13.9 / +6.8 ps | +21.7 / +15.0 / +7.6 ps (goal at least +6 ps at FF) | sign-off `slack`  |
+| Port register window at SS | at most 45.2 ps (grade 40.69 ps) | 38.77 ps | 37.48 ps | 34.34 ps | sign-off `clocks`  |
+| Slew at SS | at most 320 ps | no pin over | no pin over | no pin over | sign-off `electrical`  |
+| Throughput, count in to sample out, transmit bus latency | 8 samples per cycle, at most 10 cycles, exactly 2 cycles | 8.000, 4, 2 (RTL; the netlist runs are pending) | 8.000, 4, 2 (RTL; the netlist runs are pending) | 8.000, 4, 2 | bench `workload`  |
+| SLVT share of cells | at most 25 % | 0.00 % | 0.08 % | 9.30 % | scripts/check_vt.tcl on the final database  |
+| Starting utilization | 53 % | 52.68 % | 52.94 % | 52.94 % | scripts/check_floorplan.tcl, all floorplan targets met  |
+| Outline | 2:1 rectangle | 179.82 x 89.91 um die (16,168 um2) | same; ports, pins, order, outline, M8 and M9 `frozen` against 1.1.1 | same; ports, pins, order, outline and M9 `frozen` against 1.2 | sign-off `goals`, `frozen`  |
+| Static IR drop per rail, 3 mW per table (grade 3.34 mW) | 3 % | VDD 2.707 %, VSS 2.631 % | VDD 2.384 %, VSS 2.631 % | VDD 1.663 %, VSS 2.109 % | sign-off `ir`  |
+| Standard cells | planned 44,450 at synthesis, ceiling 90,000 | 44,105 synthesized, 41,117 logic, 46,168 placed | 44,425 synthesized, 41,428 logic, 46,928 placed | 44,425 synthesized, 48,686 placed | sign-off `size`, `placement`  |
+| Hold buffers | at most 1,500 | 870 | 852 | 847 | scripts/hold_buffers.tcl  |
 | Table macros | eight 64x64 1R1W | eight `fakeregfile_64x64`, 1,872.6 um2 | same | same | sign-off `goals`  |
-| DRC, LVS | clean | no marker judged, LVS clean, 0 router violations | no marker judged, LVS clean, 0 router violations | no marker judged, LVS clean, 0 router violations | sign-off `drc`, `lvs`, `routing`  |
-| Power at TT, bench `workload` | reported | 97.67 mW (72.8 mW in the tables) | 98.00 mW | 109.23 mW (leakage at SS 1.546 mW) | sign-off `power`  |
+| DRC, LVS | clean | no marker judged, LVS clean, 0 router violations | same | same | sign-off `drc`, `lvs`, `routing`  |
+| Power at TT, bench `workload` | reported | 97.55 mW (72.8 mW in the tables), seed 3 | 97.90 mW, seed 3 | 109.14 mW, seed 1 | sign-off `power`  |
 
 ## What is closed and what is open
 
@@ -69,56 +69,64 @@ The RTL at HEAD carries the reset mend of doc/plan.rst section 13: no
 register of the configuration domain takes a reset pin's asynchronous fall
 as data, so a reset near a `cfg_clk` edge no longer hangs the configuration
 port or runs a partly loaded command. tests/reset_skew passes on it and
-fails on the RTL before it; the locked bench's runs, coverage and mutants
-pass on the RTL of 1.1.1 and of the patched copy. The interface
-specification and integration notes describe the mended design, whose
-response leaves one `cfg_clk` edge later than before (interface section
-4.1).
+fails on the RTL before it. The interface specification and integration
+notes describe the mended design, whose response leaves one `cfg_clk` edge
+later than before (interface section 4.1).
 
-Releases 1.1 and 1.2 (run 20) and the grade 1.3 (run 25) stand as signed
-off in the table above and carry the fault. Their configuration port can
-hang, until `cfg_rst_n`, on a core reset that falls within a few hundred
+Release run 27 built the mended releases from a clean clone of 01143d4
+(runs/27_hold_cells_release.rst):
+
+* **1.3.1** (embarras_lin_1228): SIGNOFF PASS, 29 checks passing, with
+  `[frozen]` passing against 1.2 and every own check passing. Its LEF now
+  equals 1.2.1's (`make grade-lef-compare`), since 1.2.1 carries SLVT cells
+  too.
+* **1.1.1** (embarras_lin): SIGNOFF OPEN, 27 checks passing, open on
+  `gatesim` alone.
+* **1.2.1** (embarras_lin_saturation): SIGNOFF OPEN, 28 checks passing, open
+  on `gatesim` alone, with `[frozen]` passing against 1.1.1.
+
+The open items are the locked bench's `workload` run of seed 1 on the
+synthesized and final netlists of 1.1.1 and 1.2.1 (signoff/pending). It
+passes on their RTL. On the netlists it takes 232 commands against the RTL's
+219, because Verilator 5.046 draws `$urandom` from one generator per
+thread, so the bench's random course follows the order in which the
+simulator runs its processes, and the netlist build orders them otherwise.
+The adapted table then leaves the marked sample above the bench's fixed
+mark threshold of -31,000, and the run reports latency -1, its only
+mismatch. The same build with a passive monitor bound takes the RTL's
+course and passes, and other seeds pass. The bench's mark detection needs
+its owner's fix. `power` and `ir` of 1.1.1 and 1.2.1 take their activity
+from the workload run with seed 3, which passes on all three final
+netlists; the grade's from seed 1.
+
+Run 27 also closed the two layout items that run 26 left open. Every hold
+repair now takes the HB4xp67 delay cell, which the platform's barred list
+had left out, and the hold buffers fell from 1,749, 1,655 and 1,843 to 870,
+852 and 847. The route ECO repairs slew on the extracted route, and no pin
+is over the limit. Hold at FF is +3.8 ps in 1.1.1, under the 4 to 6 ps
+that flat timing at a chip top can take from a block. The views of run 27
+were written in its clone and checked against the flat block (`make views
+views-compare`); they are not compared with the views of the releases
+before the mend.
+
+Releases 1.1 and 1.2 (run 20) and the grade 1.3 (run 25) were signed off
+before the mend and carry the fault. Their configuration port can hang,
+until `cfg_rst_n`, on a core reset that falls within a few hundred
 picoseconds of a `cfg_clk` edge while a command executes, and a
 configuration reset in mid-packet can execute a command whose word loaded
 only in part.
-
-Run 26 built the mended releases, and none is signed off yet:
-
-* **1.1.1** (embarras_lin): SIGNOFF FAIL on `gatesim`, `power`, `ir` and
-  `electrical`, and the hold buffer count, 1,749 against 1,500.
-* **1.2.1** (embarras_lin_saturation): SIGNOFF FAIL on `gatesim`, `power`
-  and `ir`, with `[frozen]` passing against 1.1.1, and 1,655 hold buffers.
-* **1.3.1** (embarras_lin_1228): SIGNOFF FAIL on one slew pin at SS
-  (`electrical`, 0.3289 ns against 0.32 on a scan data pin), every other
-  check passing, the locked bench's `workload` run among them, and 1,843
-  hold buffers.
-
-The `gatesim` misses of 1.1.1 and 1.2.1 are the locked bench's `workload`
-run: its fixed mark threshold of -31,000 passes on the RTL (-31,473 at 4
-cycles) and misses on the netlists (-30,660 at 4 cycles on 1.1.1), whose
-runs take another random course through the bench's background traffic.
-`power` and `ir` take that run's activity and stop with it. The slew misses
-of 1.1.1 (5 pins) and the grade lie on scan data pins after the route,
-which the route ECO does not repair for slew. The hold buffer rise in all
-three follows a clock tree with a skew of 65 to 71 ps at SS, against 37.8 ps
-in run 06, the last clock report on record, on tools that repeat the
-earlier RTL's synthesis and placement; its cause was not traced
-(runs/26_reset_mend_release.rst).
 
 Release 1.2.1 is placed and routed afresh rather than made as an ECO on
 1.1.1, because the ECO's netlist comparison cannot prove `s_axis_tready`
 unchanged on the mended base (doc/plan.rst section 13.2). It keeps 1.2's
 pins, outline and M8 and M9 straps (`[frozen]`). As a new run it is not
 held to the ECO's own targets (no 1.1 cell moved, at most 2,800 cells
-added), which 1.2 met in run 20. The
-ECO's stages stay in eco/saturation/eco_layout.mk, outside the build and
-CI, and run at design commit 3638f03.
-
-Still open for the grade from run 25: its LEF differs from 1.2's by the
-obstruction on the SLVT implant layers (`make grade-lef-compare` fails),
-and its sign-off is open on the locked bench's `workload` run at 813.80 ps.
-The grade is not claimed as a power drop-in (doc/integration.rst section
-10). Builds at other thread counts than 8 (1.x) and 6 (grade) were not run.
+added), which 1.2 met in run 20. The ECO's stages stay in
+eco/saturation/eco_layout.mk, outside the build and CI, and run at design
+commit 3638f03. The grade is not claimed as a power drop-in
+(doc/integration.rst section 10). Run 27 built all three at five threads a
+lane; builds at other thread counts were not run. The only change to a
+build input after 01143d4 is a comment in flow/supply_pins.tcl.
 
 Known limitations: the table macro has a typical-only Liberty, so paths
 through the tables and the IR drop (3 mW per table assumed, 3.34 mW in the
@@ -162,11 +170,12 @@ steps passing), beside release 1.2.1's flow at 8 threads.
 beside it (`make saturation-final`: the patches of eco/saturation/ applied
 to a copy under build/eco/saturation/, then release 1.1's flow, build
 variant `saturation`), and the 1,228.8 MHz grade (`make grade`, build
-variant `grade`), and runs the sign-off of each with the own checks
-(tests/README.rst).
-`make views` writes the hand-off views of all three into build/views
-(the grade's LEF comparison with 1.2's fails, see above), and
-`make views-compare` checks them against the flat block (doc/integration.rst).
+variant `grade`), the three side by side, and runs the sign-off of each
+with the own checks (tests/README.rst). Run 27 ran it as `make signoff
+NUM_CORES=5 GRADE_CORES=5` in 12,626 s.
+`make views` writes the hand-off views of all three into build/views,
+with the grade's LEF compared with 1.2.1's, and `make views-compare` checks
+them against the flat block (doc/integration.rst).
 
 ## Layout of the repository
 
