@@ -109,13 +109,15 @@ IR drop, VDD / VSS                  2.707 / 2.631 %  2.384 / 2.631 %  1.663 / 2.
 hold buffers (target 1,500)         870              852              847
 SLVT share                          0.00 %           0.08 %           9.30 %
 scan chains                         494 to 495       502 to 503       502 to 503
+reset pins to stream ports, SS      307.6 ps         280.7 ps         279.7 ps
 ==================================  ===============  ===============  ===============
 
 ``[frozen]`` of 1.2.1 passes against 1.1.1 (6 of 6 items), and the grade's
 goals pass, hold at FF among them (+7.6 ps against at least +6 ps). The
 own checks read ``SCAN PASS``, ``FOURSTATE PASS``, ``CLOCK GATE PASS 5
 runs`` and every floorplan target met on all three, and ``LATENCY PASS 4
-cycles`` on the grade.
+cycles`` on the grade. ``make reset-ports`` (its limit 1,250 ps) was run
+in the clone after the sign-off, and the table gives its longest path.
 
 The hold buffers by class are given in the following table
 (``make hold-buffers``), with run 26's figures in parentheses.

@@ -197,6 +197,8 @@ platform CI               landing of 1.0          536 s        --
                                                                1.2.1's flow at 8 threads, run 26
 ``make signoff``          clean clone of 01143d4  12,626 s     three lanes side by side at 5 threads
                                                                each, run 27
+``make ci``               clean clone of 57b7e16  868 s        through .ci/run with an empty HOME,
+                                                               25 steps passing, run 27
 ``make views``            run 27's databases      17 min       ``make views views-compare`` at 3
                                                                threads, beside the sign-off of 1.1.1
                                                                and 1.2.1

@@ -163,8 +163,8 @@ simulation, the reset skew simulation and the own checks on their bad
 inputs, and ends with a line of passed and failed counts, and runs the
 grade's lock and design checks, synthesis, floorplan check and flow through
 global placement with its early sign-off beside the 1.x steps. From a
-clean clone of 130355c through .ci/run with an empty HOME it took 997 s (25
-steps passing), beside release 1.2.1's flow at 8 threads.
+clean clone of 57b7e16 through .ci/run with an empty HOME it took 868 s (25
+steps passing), with no other run on the machine but `make reset-ports`.
 
 `make signoff` builds release 1.1.1 from the RTL to the GDS, release 1.2.1
 beside it (`make saturation-final`: the patches of eco/saturation/ applied
