@@ -135,16 +135,19 @@ if {[llength $lockup_outputs]} {
 
 # rst_n is asynchronous. It clears the two-stage synchronizers of the core
 # reset in both clock domains, whose outputs fall with the pin. Those reach
-# only one-bit registers (the stretchers' and the request input's valid bit)
-# and, through a gate, s_axis_tready. Bound the pin within one period of
-# each clock, so a fall is sampled at the first or second edge, and drop
-# hold, because the synchronizers take up any removal miss.
+# only the one-bit load and output registers of each domain's stretcher, and
+# no port: s_axis_tready falls from the registered core reset, after a
+# cfg_clk edge. Bound the pin within one period of each clock, so a fall is
+# sampled at the first or second edge, and drop hold, because the
+# synchronizers take up any removal miss.
 set_max_delay $clk_period_ps -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n clears the configuration side's synchronizer in the same way,
-# and its output also drops m_axis_tvalid.
+# cfg_rst_n clears the configuration side's synchronizer in the same way.
+# It is the stream interfaces' own reset, and its output also reaches the
+# request input's valid bit and, through gates, drops s_axis_tready and
+# m_axis_tvalid at once.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports cfg_rst_n]
 

@@ -21,9 +21,10 @@ module cfg_input (
   logic        last_q;
   logic        valid_q;
 
-  // port_enable falls asynchronously with either reset pin. It gates the
-  // port alone, and valid_q is the only register that sees it, so the
-  // parser takes exactly the words that the port took.
+  // port_enable falls asynchronously with cfg_rst_n, the stream's own reset,
+  // and ready changes only at cfg_clk edges. port_enable gates the port
+  // alone, and valid_q is the only register that sees it, so the parser
+  // takes exactly the words that the port took.
   assign s_axis_tready = ready && port_enable;
 
   always_ff @(posedge clk) begin

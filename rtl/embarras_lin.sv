@@ -109,10 +109,14 @@ module embarras_lin (
 
   assign core_reset_cfg = core_reset_cfg_hold || core_reset_seen;
 
-  // The synchronizer outputs fall asynchronously with their pins. They drop
-  // s_axis_tready and m_axis_tvalid at once, and besides the stretchers only
-  // the input register's valid bit sees them.
-  assign stream_enable = core_rst_n_cfg_sync && cfg_rst_n_sync;
+  // The configuration reset is the stream interfaces' own reset, so its
+  // synchronizer output, which falls with the pin, drops s_axis_tready and
+  // m_axis_tvalid at once; besides its stretcher only the input register's
+  // valid bit sees it. The core reset reaches s_axis_tready only through the
+  // parser's word_ready, from the registered core_reset_cfg, so the port
+  // falls after the first or second rising edge of cfg_clk after rst_n
+  // falls, as the host samples it.
+  assign stream_enable = cfg_rst_n_sync;
 
   // ==========================================================================
   // Transmit pipe

@@ -63,7 +63,7 @@ load_ff = 10
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each raw reset pin clears only two-stage synchronizers, whose outputs reach one-bit registers of their own domain and gate the stream ports"
+reason = "each raw reset pin clears only two-stage synchronizers, whose outputs reach one-bit registers of their own domain; cfg_rst_n's, the stream interfaces' own reset, also gates s_axis_tready and m_axis_tvalid, and rst_n's reaches no port"
 
 [[crossing]]
 scheme   = "synchroniser"
@@ -74,7 +74,7 @@ reason   = "four-phase request and acknowledge of the command crossing; the ackn
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset_stretch.rst*"]
-reason = "the stretched core reset, which holds s_axis_tready low on the configuration side"
+reason = "the stretched core reset, which holds the parser's ready, and through it s_axis_tready, low on the configuration side"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,9 +107,5 @@ reason = "lock-up latch where a scan chain changes clock domain"
 # Power
 # ---------------------------------------------------------------------------
 
-# The activity is the workload run's with seed 3. With seed 1 the run
-# misses the locked bench's mark threshold on the netlists (signoff/pending),
-# which stops power and ir; seed 3 passes on the final netlists of 1.1.1,
-# 1.2.1 and the grade.
 [power]
-workload = "test=workload +seed=3"
+workload = "test=workload"

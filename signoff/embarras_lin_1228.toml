@@ -71,7 +71,7 @@ load_ff = 10
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each raw reset pin clears only two-stage synchronizers, whose outputs reach one-bit registers of their own domain and gate the stream ports"
+reason = "each raw reset pin clears only two-stage synchronizers, whose outputs reach one-bit registers of their own domain; cfg_rst_n's, the stream interfaces' own reset, also gates s_axis_tready and m_axis_tvalid, and rst_n's reaches no port"
 
 [[crossing]]
 scheme   = "synchroniser"
@@ -82,7 +82,7 @@ reason   = "four-phase request and acknowledge of the command crossing; the ackn
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset_stretch.rst*"]
-reason = "the stretched core reset, which holds s_axis_tready low on the configuration side"
+reason = "the stretched core reset, which holds the parser's ready, and through it s_axis_tready, low on the configuration side"
 
 [[crossing]]
 scheme = "qualified"

@@ -310,8 +310,11 @@ module embarras_lin_tb;
           first_valid_cycle = n;
         last_valid_cycle = n;
         valid_cycles     = valid_cycles + 1;
+        // The marked sample is segment 0's -32,000 less AMPLITUDE times the dither
+        // bit. The run writes AMPLITUDE up to 1,500, so it is at most -30,500,
+        // and the sine codes after the mark reach segment 5 and above only.
         if (mark_cycle >= 0 && latency_cycles < 0 && n > mark_cycle
-            && $signed(dout_data[15:0]) <= -31000)
+            && $signed(dout_data[15:0]) <= -30000)
           latency_cycles = n - mark_cycle;
       end
 
