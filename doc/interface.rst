@@ -406,16 +406,17 @@ reset:
 * keeps the tables, the dither history and the transmit pipe, which runs on
   through the reset
 
-``s_axis_tready`` falls as soon as ``rst_n`` falls, through a gate from the
-pin's synchronizer, and is low while the core is in reset. A word is taken
-only at a rising edge of ``cfg_clk`` at which ``s_axis_tready`` is high, so a
-word offered from the fall on stays on ``s_axis`` and is taken at the first
-edge after the reset at which ``s_axis_tready`` is high (section 5.4). One
-register decides at each edge whether the block takes the word. Where
-``rst_n`` falls within a flip-flop's setup time before an edge, that register
-and the host can differ on ``s_axis_tready`` at that edge (integration
-notes, section 4). ``m_axis`` is not affected, so a response that was being
-sent completes.
+``s_axis_tready`` changes only after rising edges of ``cfg_clk``, as for
+any other transfer. It falls after the first rising edge of ``cfg_clk``
+after the fall of ``rst_n``, or after the second where the fall comes
+within a flip-flop's setup time of the first, and stays low while the core
+is in reset. The port can therefore still take a word at the first edge
+after the fall, or at the first two, and takes none after them. A word
+offered from then on stays on ``s_axis`` and is taken at the first edge
+after the reset at which ``s_axis_tready`` is high (section 5.4). A word
+taken at those edges comes after the reset began, so its command is
+answered as below, and the rest of its packet is taken after the reset.
+``m_axis`` is not affected, so a response that was being sent completes.
 
 A command is outstanding from the acceptance of its header until its status
 word is on ``m_axis``. A core reset ends the command that the configuration
@@ -538,9 +539,10 @@ Case  Requests                          Outcome                                 
                                         with the number written
 15    a core reset and an outstanding   CORE_RESET or the normal response, and never an       5.1       core_reset, resets
       read or write                     execution after the reset
-16    a request offered during a core   ``s_axis_tready`` is low from the fall of ``rst_n``   5.1, 5.4  resets (first_access)
-      reset (read, write or preload)    to cycle 0, and the request is then executed
-                                        against the reset values
+16    a request offered during a core   ``s_axis_tready`` is low from the second or third     5.1, 5.4  resets (first_access)
+      reset (read, write or preload)    ``cfg_clk`` edge after the fall of ``rst_n`` to
+                                        cycle 0, and the request is then executed against
+                                        the reset values
 17    a core reset and a response       the response is held and completes unchanged          5.1       resets (held_response)
       waiting on ``m_axis``
 18    a configuration reset and an      the response is dropped and the command may still     5.2       cfg_reset, resets

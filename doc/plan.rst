@@ -173,20 +173,27 @@ counter then holds the synchronized reset, and every other register uses it
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. A
 synchronizer output falls with its pin, at any point of a cycle, so only
 one-bit registers sample it: the output and load registers of each stretch
-counter and the valid bit of the request input register. A wider register
-that took it as data could take the fall at one edge in some bits and not in
-others, which can move the parser to a state no transition leads to. The
-outputs also gate ``s_axis_tready`` and ``m_axis_tvalid`` directly, so the
-ports fall at once. The request input register holds each word for one edge
-before the parser takes it, and its valid bit records the port's transfer,
-so the parser takes exactly the words that the port took. The core reset is
+counter and, for ``cfg_rst_n``, the valid bit of the request input register.
+A wider register that took it as data could take the fall at one edge in
+some bits and not in others, which can move the parser to a state no
+transition leads to. ``cfg_rst_n`` also resets the host's stream
+interfaces, so its synchronizer output gates ``s_axis_tready`` and
+``m_axis_tvalid`` directly and the ports fall at once. The host keeps
+running through a core reset, so ``rst_n`` reaches ``s_axis_tready`` only
+through the parser's ready, from the output register of the configuration
+side's stretch counter. The port then falls after a ``cfg_clk`` edge, and
+the host and the request input register see the same value at every edge.
+The request input register holds each word for one edge before the parser
+takes it, and its valid bit records the port's transfer, so the parser
+takes exactly the words that the port took. The core reset is
 held for at least 16 core cycles and released at the 18th ``clk`` edge at
 which ``rst_n`` is high. The configuration reset is released at the 17th
 ``cfg_clk`` edge at which ``cfg_rst_n`` is high, which is about 40 ns and
 longer than the longest core command plus both synchronizer delays (second
-review, SR-2). The configuration side also sees ``rst_n`` through a
-synchronizer of its own, so ``s_axis_tready`` falls as soon as a core reset
-begins. In test mode the synchronizers pass the reset pins through.
+review, SR-2). The configuration side sees ``rst_n`` through a
+synchronizer of its own, so the parser's ready falls at the first or second
+``cfg_clk`` edge after a core reset begins. In test mode the synchronizers
+pass the reset pins through.
 
 5. Floorplan
 ============

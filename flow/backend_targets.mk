@@ -122,8 +122,9 @@ signoff-run:
 	signoff run signoff/embarras_lin.toml -j $(NUM_CORES) --record
 
 # Reset pins to the stream ports through the synchronizers' clear, at SS,
-# which the sign-off timing does not trace. The path must stay within the
-# cfg_clk period less the port's output budget, as func.sdc says.
+# which the sign-off timing does not trace. rst_n must reach no output, and
+# cfg_rst_n's two paths must stay within the cfg_clk period less the port's
+# output budget.
 RESET_PORT_LIMIT_PS ?= 1250
 reset-ports:
 	RESET_PORT_LIMIT_PS=$(RESET_PORT_LIMIT_PS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/reset_ports.tcl RUN_LOG_NAME_STEM=reset_ports

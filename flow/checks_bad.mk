@@ -98,10 +98,12 @@ check-hold-buffers-bad:
 	@$(call expect_failure,hold_buffers_max,HOLD_ODB=$(HOLD_ODB) HOLD_MAX=100 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_bad,^total +[0-9]+,^hold_buffers: FAIL [0-9]+ hold buffers, over the target of 100$$)
 
 # ----------------------------------------------------------------------------
-# Reset pin to stream port delay, against a limit of 50 ps
+# Reset pins to stream ports: a limit of 50 ps, and cfg_rst_n as the pin
+# that must reach no port
 # ----------------------------------------------------------------------------
 check-reset-ports-bad:
-	@$(call expect_failure,reset_ports_limit,RESET_PORT_LIMIT_PS=50 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/reset_ports.tcl RUN_LOG_NAME_STEM=reset_ports_bad,^reset_ports: rst_n .* over 50 ps$$,^RESET PORT DELAY FAIL: [0-9] of 3 paths missing or over 50 ps$$)
+	@$(call expect_failure,reset_ports_limit,RESET_PORT_LIMIT_PS=50 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/reset_ports.tcl RUN_LOG_NAME_STEM=reset_ports_bad,^reset_ports: cfg_rst_n .* over 50 ps$$,^RESET PORT DELAY FAIL: [0-9] of 3 checks failed$$)
+	@$(call expect_failure,reset_ports_path,RESET_PORT_NO_PATH_FROM=cfg_rst_n RESET_PORT_LIMIT_PS=$(RESET_PORT_LIMIT_PS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/reset_ports.tcl RUN_LOG_NAME_STEM=reset_ports_path_bad,^reset_ports: cfg_rst_n +reaches ,^RESET PORT DELAY FAIL: [0-9] of 3 checks failed$$)
 
 # ----------------------------------------------------------------------------
 # Simulations
@@ -123,6 +125,7 @@ check-fourstate-bad:
 # see a gated pulse in a frozen lane.
 check-clock-gate-bad:
 	@$(call expect_failure,clock_gate_mutant,CLOCK_GATE_WORK=$(BAD_DIR)/clock_gate FLOW_HOME=$(FLOW_HOME) $(CURDIR)/tests/clock_gate/run.sh --mutant,phase [0-7]: gated clock pulsed in cycle [0-9]+,^CLOCK GATE FAIL [0-9]+ of [0-9]+ runs$$)
+	@$(call expect_failure,clock_gate_bench_fault,CLOCK_GATE_WORK=$(BAD_DIR)/clock_gate_fault FLOW_HOME=$(FLOW_HOME) $(CURDIR)/tests/clock_gate/run.sh --bench-fault valid_in_reset,^clock_gate: cfg_reset failed,^CLOCK GATE FAIL [0-9]+ of [0-9]+ runs$$)
 
 # ----------------------------------------------------------------------------
 # Supply pins of the cells that the flow's own stages add

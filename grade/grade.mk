@@ -137,9 +137,8 @@ grade-clock-gate:
 grade-hold-buffers:
 	$(GRADE_MAKE) hold-buffers
 
-# Count to sample latency of the bench's workload run at 813.80 ps, which
-# stands in for the bench's own latency figure (signoff/pending). The bad
-# input expects 5 cycles.
+# Count to sample latency of the bench's workload run at 813.80 ps, from a
+# monitor bound to the block. The bad input expects 5 cycles.
 LATENCY_RUN    = DESIGN_JSON=$(GRADE_DESIGN) LATENCY_PERIOD_NS=0.8138 FLOW_HOME=$(FLOW_HOME) tests/latency/run.sh
 
 grade-latency:

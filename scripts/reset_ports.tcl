@@ -29,10 +29,31 @@ set_propagated_clock [all_clocks]
 set sta_preset_clear_arcs_enabled 1
 
 # ----------------------------------------------------------------------------
-# Paths
+# Core reset
 # ----------------------------------------------------------------------------
+# rst_n must reach no output port, constrained or not. RESET_PORT_NO_PATH_FROM
+# names another pin for the bad input.
 set failed 0
-foreach {from to} {rst_n s_axis_tready cfg_rst_n s_axis_tready cfg_rst_n m_axis_tvalid} {
+set no_path_from [expr {[info exists ::env(RESET_PORT_NO_PATH_FROM)] ? $::env(RESET_PORT_NO_PATH_FROM) : "rst_n"}]
+set paths [find_timing_paths -from [get_ports $no_path_from] -to [all_outputs] -unconstrained \
+             -path_delay max -group_path_count 20 -endpoint_path_count 1]
+if {[llength $paths] == 0} {
+  puts "reset_ports: $no_path_from reaches no output port"
+} else {
+  foreach path $paths {
+    set end_point [lindex [get_property $path points] end]
+    puts [format "reset_ports: %-9s reaches %s, %.1f ps" $no_path_from \
+            [get_full_name [get_property $end_point pin]] [get_property $end_point arrival]]
+  }
+  incr failed
+}
+
+# ----------------------------------------------------------------------------
+# Configuration reset
+# ----------------------------------------------------------------------------
+# cfg_rst_n drops both stream ports through gates, within the cfg_clk period
+# less the port budget.
+foreach {from to} {cfg_rst_n s_axis_tready cfg_rst_n m_axis_tvalid} {
   set paths [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay max]
   if {[llength $paths] == 0} {
     puts "reset_ports: no path from $from to $to"
@@ -49,7 +70,7 @@ foreach {from to} {rst_n s_axis_tready cfg_rst_n s_axis_tready cfg_rst_n m_axis_
 }
 
 if {$failed} {
-  puts "RESET PORT DELAY FAIL: $failed of 3 paths missing or over $limit_ps ps"
+  puts "RESET PORT DELAY FAIL: $failed of 3 checks failed"
   exit 1
 }
-puts "RESET PORT DELAY PASS: 3 paths within $limit_ps ps"
+puts "RESET PORT DELAY PASS: rst_n reaches no port, 2 paths within $limit_ps ps"

@@ -65,15 +65,13 @@ log=$work/workload.log
 grep -E "^latency_check:|^FIGURE" "$log"
 
 # The bench compares every output with its own model, four cycles after its
-# count, and reports each difference as a MISMATCH. Only its latency line,
-# whose mark threshold the adapted table can miss, may stand.
+# count, and reports each difference as a MISMATCH.
 mismatches=$(grep -c "MISMATCH" "$log")
-others=$(grep "MISMATCH" "$log" | grep -vc "count to sample latency")
 model_checks=$(grep -oE "^test workload seed [0-9]+: .* ([0-9]+) model checks" "$log" | grep -oE "[0-9]+ model checks" | cut -d' ' -f1)
 [[ -n $model_checks && $model_checks -gt 100000 ]] || fail "the bench reported too few model checks (${model_checks:-none}), see $log"
 grep -q "^FIGURE samples_per_cycle 8.000" "$log" || fail "throughput below 8 samples a cycle, see $log"
 grep -q "^FIGURE tx_latency_cycles 2$" "$log" || fail "transmit latency is not 2, see $log"
-[[ $others -eq 0 ]] || fail "$others mismatches other than the latency line, see $log"
+[[ $mismatches -eq 0 ]] || fail "$mismatches mismatches from the bench, see $log"
 grep -q "^LATENCY PASS" "$log" || { grep "^LATENCY" "$log"; exit 1; }
-echo "latency: clk at $period ns, $model_checks model checks, $mismatches latency line from the bench"
+echo "latency: clk at $period ns, $model_checks model checks, no mismatch from the bench"
 grep "^LATENCY PASS" "$log"
