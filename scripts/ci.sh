@@ -88,7 +88,7 @@ fail_once_jobs=${CI_FAIL_ONCE_JOBS:-3}
 # ----------------------------------------------------------------------------
 # Model, cases and unit checks
 # ----------------------------------------------------------------------------
-small_steps="model_tests cases_current unit_lane unit_lane_broken unit_control fourstate fourstate_no_reset reset_skew reset_skew_unmended docs"
+small_steps="model_tests cases_current unit_lane unit_lane_broken unit_control fourstate fourstate_no_reset reset_skew reset_skew_unmended reset_skew_async_ready reset_skew_late_ready docs"
 (
   run_step model_tests python3 -m pytest -q model
   run_step cases_current bash -c "python3 model/make_cases.py --out $out/cases >/dev/null && diff -r -q tests/cases $out/cases --exclude=README.rst"
@@ -99,6 +99,8 @@ small_steps="model_tests cases_current unit_lane unit_lane_broken unit_control f
   run_step fourstate_no_reset bash tests/fourstate/run.sh --no-reset
   run_step reset_skew bash tests/reset_skew/run.sh
   run_step reset_skew_unmended bash tests/reset_skew/run.sh --unmended
+  run_step reset_skew_async_ready bash tests/reset_skew/run.sh --async-ready
+  run_step reset_skew_late_ready bash tests/reset_skew/run.sh --late-ready
   run_step docs docs_step
 ) &
 small_lane=$!

@@ -11,6 +11,8 @@ module reset_skew_tb;
   localparam real CFG_PERIOD     = 2.5;
   localparam real CFG_FIRST_EDGE = 0.7391;
   localparam real HOST_DELAY     = 0.2;
+  localparam real PATH_STEP      = 0.3;
+  localparam int  PATH_COUNT     = 4;
   localparam real PULSE_WIDTH    = 5.0;
   localparam int  READY_LIMIT    = 100;
   localparam int  RESPONSE_LIMIT = 100;
@@ -26,12 +28,19 @@ module reset_skew_tb;
   localparam logic [7:0] REG_DELAY     = 8'h01;
   localparam logic [7:0] REG_AMPLITUDE = 8'h02;
   localparam logic [7:0] REG_STEP      = 8'h03;
+  localparam logic [7:0] REG_SEED      = 8'h04;
 
   // Register values of phase 0
   localparam int RESET_CONTROL   = 1;
   localparam int RESET_DELAY     = 8;
   localparam int RESET_STEP      = 8;
   localparam int STALE_AMPLITUDE = 32739;
+
+  // SEED write of scenario C, whose data word read as a header is a read of
+  // phase 3 (tag 0x34) to an unknown address
+  localparam logic [2:0] SEED_PHASE = 3'd2;
+  localparam int         SEED_VALUE = 32'h23342CDF;
+  localparam int         RESET_SEED = 32'h1ACE0001 + SEED_PHASE;
 
   // ==========================================================================
   // Device under test
@@ -97,9 +106,12 @@ module reset_skew_tb;
   end
 
   // Rising cfg_clk edges come at CFG_FIRST_EDGE + n * CFG_PERIOD
+  realtime cfg_rise_at = -1.0;
+
   initial begin
     #(CFG_FIRST_EDGE);
     forever begin
+      cfg_rise_at = $realtime;
       cfg_clk = 1'b1;
       #(CFG_PERIOD / 2.0);
       cfg_clk = 1'b0;
@@ -122,24 +134,38 @@ module reset_skew_tb;
   int    scenario = 0;
   int    case_total = 0;
   int    case_failed = 0;
-  int    scenario_failed [2];
+  int    scenario_failed [3];
   bit    case_bad = 1'b0;
   int    detail_count = 0;
   bit    checking = 1'b0;
   int    delay_now = RESET_DELAY;
   bit    stale_ready = 1'b0;
 
-  // The first failure of a case is shown, up to DETAIL_LIMIT cases a seed
-  task automatic fail(input string message);
+  // The first port rule failure and the first other failure of a case are
+  // shown, up to DETAIL_LIMIT cases a seed
+  bit port_bad = 1'b0;
+  bit other_bad = 1'b0;
+
+  task automatic count_failure(input string message, input bit shown);
     if (!case_bad) begin
       case_failed++;
       scenario_failed[scenario]++;
-      if (detail_count < DETAIL_LIMIT) begin
-        $display("reset_skew: seed %0d, %s: %s at %0.3f ns", delay_seed, case_name, message, $realtime);
-      end
       detail_count++;
     end
     case_bad = 1'b1;
+    if (!shown && detail_count <= DETAIL_LIMIT) begin
+      $display("reset_skew: seed %0d, %s: %s at %0.3f ns", delay_seed, case_name, message, $realtime);
+    end
+  endtask
+
+  task automatic fail(input string message);
+    count_failure(message, other_bad);
+    other_bad = 1'b1;
+  endtask
+
+  task automatic port_fail(input string message);
+    count_failure(message, port_bad);
+    port_bad = 1'b1;
   endtask
 
   // ==========================================================================
@@ -183,28 +209,56 @@ module reset_skew_tb;
     return (^value) === 1'bx;
   endfunction
 
-  // Port rules in reset
-  always @(posedge cfg_clk) begin
-    if (checking) begin
-      if (unknown({s_axis_tready, m_axis_tvalid})) begin
-        fail($sformatf("unknown handshake output (s_axis_tready %b, m_axis_tvalid %b)", s_axis_tready, m_axis_tvalid));
-      end
-      if (m_axis_tvalid === 1'b1 && unknown({m_axis_tdata, m_axis_tlast})) begin
-        fail("unknown response word");
-      end
-      if (!rst_n && s_axis_tready !== 1'b0) begin
-        fail("s_axis_tready high with rst_n low");
-      end
-      if (!cfg_rst_n && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
-        fail("s_axis_tready or m_axis_tvalid high with cfg_rst_n low");
+  // Core reset as seen by the port rules. The core leaves reset at the 18th
+  // clk edge with rst_n high, and cfg_clk edges are counted from the fall.
+  bit core_in_reset   = 1'b1;
+  int core_high_edges = 0;
+  int core_cfg_edges  = 0;
+
+  always @(negedge rst_n) begin
+    core_in_reset   = 1'b1;
+    core_high_edges = 0;
+    core_cfg_edges  = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      core_high_edges = 0;
+    end else if (core_in_reset) begin
+      core_high_edges++;
+      if (core_high_edges == 18) begin
+        core_in_reset = 1'b0;
       end
     end
   end
 
-  always @(negedge rst_n) begin
-    #0.001;
-    if (checking && s_axis_tready !== 1'b0) begin
-      fail("s_axis_tready still high 1 ps after rst_n fell");
+  // Port rules in reset
+  always @(posedge cfg_clk) begin
+    if (core_in_reset) begin
+      core_cfg_edges++;
+    end
+    if (checking) begin
+      if (unknown({s_axis_tready, m_axis_tvalid})) begin
+        port_fail($sformatf("unknown handshake output (s_axis_tready %b, m_axis_tvalid %b)", s_axis_tready, m_axis_tvalid));
+      end
+      if (m_axis_tvalid === 1'b1 && unknown({m_axis_tdata, m_axis_tlast})) begin
+        port_fail("unknown response word");
+      end
+      if (core_in_reset && core_cfg_edges >= 3 && s_axis_tready !== 1'b0) begin
+        port_fail($sformatf("s_axis_tready %b at edge %0d after rst_n fell, with the core in reset", s_axis_tready, core_cfg_edges));
+      end
+      if (!cfg_rst_n && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        port_fail("s_axis_tready or m_axis_tvalid high with cfg_rst_n low");
+      end
+    end
+  end
+
+  // Only cfg_rst_n may move s_axis_tready between edges. The model's logic
+  // has no delay, so a change from a cfg_clk edge comes in the edge's own
+  // time step.
+  always @(s_axis_tready) begin
+    if (checking && cfg_rst_n === 1'b1 && $realtime != cfg_rise_at) begin
+      port_fail($sformatf("s_axis_tready went to %b between cfg_clk edges with cfg_rst_n high", s_axis_tready));
     end
   end
 
@@ -220,7 +274,7 @@ module reset_skew_tb;
     end
     #0.001;
     if (checking && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
-      fail("s_axis_tready or m_axis_tvalid still high 1 ps after cfg_rst_n fell");
+      port_fail("s_axis_tready or m_axis_tvalid still high 1 ps after cfg_rst_n fell");
     end
   end
 
@@ -254,14 +308,30 @@ module reset_skew_tb;
   logic [31:0] packet [0:7];
   int          tag = 0;
 
+  // Board paths of 0.3 to 1.2 ns from s_axis_tready to a host flop. While
+  // host_path is 0 the host samples the port itself.
+  logic [PATH_COUNT-1:0] host_ready_late;
+  int                    host_path = 0;
+
+  for (genvar p = 0; p < PATH_COUNT; p++) begin : g_host_path
+    always @(s_axis_tready) begin
+      host_ready_late[p] <= #(PATH_STEP * (p + 1)) s_axis_tready;
+    end
+  end
+
+  function automatic logic host_ready();
+    return host_path == 0 ? s_axis_tready : host_ready_late[host_path - 1];
+  endfunction
+
   // Host outputs change HOST_DELAY after a cfg_clk edge
   task automatic to_drive_point();
     @(posedge cfg_clk);
     #(HOST_DELAY);
   endtask
 
-  function automatic logic [31:0] header(input logic [3:0] command, input logic [7:0] packet_tag, input logic [7:0] address);
-    return {command, 4'h0, packet_tag, 8'h00, address};
+  function automatic logic [31:0] header(input logic [3:0] command, input logic [2:0] phase,
+                                         input logic [7:0] packet_tag, input logic [7:0] address);
+    return {command, 1'b0, phase, packet_tag, 8'h00, address};
   endfunction
 
   // Sends a packet from the drive point on. Returns the edge of its first
@@ -284,7 +354,7 @@ module reset_skew_tb;
           s_axis_tvalid = 1'b0;
           return;
         end
-        if (s_axis_tready === 1'b1) begin
+        if (host_ready() === 1'b1) begin
           break;
         end
         waited++;
@@ -406,7 +476,9 @@ module reset_skew_tb;
     if (case_bad) begin
       recover();
     end
-    case_bad = 1'b0;
+    case_bad  = 1'b0;
+    port_bad  = 1'b0;
+    other_bad = 1'b0;
   endtask
 
   // ==========================================================================
@@ -428,7 +500,7 @@ module reset_skew_tb;
 
     // Write CONTROL = 0
     to_drive_point();
-    packet[0] = header(COMMAND_WRITE, write_tag, REG_CONTROL);
+    packet[0] = header(COMMAND_WRITE, 3'd0, write_tag, REG_CONTROL);
     packet[1] = 32'd0;
     send(2, first, last);
     if (case_bad) begin
@@ -442,7 +514,7 @@ module reset_skew_tb;
     #(core_fall_at + PULSE_WIDTH - $realtime);
     wait_ready();
     #(HOST_DELAY);
-    packet[0] = header(COMMAND_READ, read_tag, REG_CONTROL);
+    packet[0] = header(COMMAND_READ, 3'd0, read_tag, REG_CONTROL);
     send(1, first, last);
 
     wait_responses(base, 2);
@@ -468,7 +540,7 @@ module reset_skew_tb;
     amplitude_tag = next_tag();
     base = response_count;
     to_drive_point();
-    packet[0] = header(COMMAND_WRITE, amplitude_tag, REG_AMPLITUDE);
+    packet[0] = header(COMMAND_WRITE, 3'd0, amplitude_tag, REG_AMPLITUDE);
     packet[1] = STALE_AMPLITUDE;
     send(2, first, last);
     wait_responses(base, 1);
@@ -513,7 +585,7 @@ module reset_skew_tb;
     header_edge = next_cfg_edge($realtime);
     cfg_fall_at = header_edge + edges * CFG_PERIOD - offset_ps / 1000.0;
     -> cfg_pulse;
-    packet[0] = header(COMMAND_WRITE, tags[0], REG_DELAY);
+    packet[0] = header(COMMAND_WRITE, 3'd0, tags[0], REG_DELAY);
     packet[1] = cut;
     send(2, first, last);
     if (edges > 0 && first != header_edge) begin
@@ -537,13 +609,13 @@ module reset_skew_tb;
     // Phase 0 registers and the next stale word, offered during the reset
     base = response_count;
     to_drive_point();
-    packet[0] = header(COMMAND_READ, tags[1], REG_DELAY);
+    packet[0] = header(COMMAND_READ, 3'd0, tags[1], REG_DELAY);
     send(1, first, last);
-    packet[0] = header(COMMAND_READ, tags[2], REG_AMPLITUDE);
+    packet[0] = header(COMMAND_READ, 3'd0, tags[2], REG_AMPLITUDE);
     send(1, first, last);
-    packet[0] = header(COMMAND_READ, tags[3], REG_STEP);
+    packet[0] = header(COMMAND_READ, 3'd0, tags[3], REG_STEP);
     send(1, first, last);
-    packet[0] = header(COMMAND_WRITE, tags[4], REG_AMPLITUDE);
+    packet[0] = header(COMMAND_WRITE, 3'd0, tags[4], REG_AMPLITUDE);
     packet[1] = STALE_AMPLITUDE;
     send(2, first, last);
 
@@ -560,6 +632,60 @@ module reset_skew_tb;
   endtask
 
   // ==========================================================================
+  // Scenario C: core reset at an edge that offers a word, host flop behind a
+  // board path
+  // ==========================================================================
+
+  // The header is offered at edge 0 and the data word at edge 1. The host
+  // decides from its own flop whether a word was taken, and the two reads
+  // are offered during the reset.
+  task automatic host_path_case(input int path, input int offset_ps, input bit on_data);
+    logic [7:0] tags [0:2];
+    string      word;
+    real        first;
+    real        last;
+    real        header_edge;
+    real        word_edge;
+    int         base;
+
+    word      = on_data ? "data word" : "header";
+    scenario  = 2;
+    case_name = $sformatf("core reset %0d ps before the edge offering the %s of a SEED write, host path %0d ps",
+                          offset_ps, word, $rtoi(PATH_STEP * path * 1000.0 + 0.5));
+    for (int t = 0; t < 3; t++) begin
+      tags[t] = next_tag();
+    end
+
+    wait_ready();
+    base = response_count;
+    #(HOST_DELAY);
+    header_edge  = next_cfg_edge($realtime);
+    word_edge    = on_data ? header_edge + CFG_PERIOD : header_edge;
+    core_fall_at = word_edge - offset_ps / 1000.0;
+    -> core_pulse;
+
+    // Write, then reads of SEED and DELAY
+    host_path = path;
+    packet[0] = header(COMMAND_WRITE, SEED_PHASE, tags[0], REG_SEED);
+    packet[1] = SEED_VALUE;
+    send(2, first, last);
+    if ((on_data ? last : first) != word_edge) begin
+      fail($sformatf("%s taken at %0.3f ns, not at %0.3f ns", word, on_data ? last : first, word_edge));
+    end
+    packet[0] = header(COMMAND_READ, SEED_PHASE, tags[1], REG_SEED);
+    send(1, first, last);
+    packet[0] = header(COMMAND_READ, SEED_PHASE, tags[2], REG_DELAY);
+    send(1, first, last);
+    host_path = 0;
+
+    wait_responses(base, 3);
+    expect_response(base, COMMAND_WRITE, tags[0], 1'b1, 0, 0);
+    expect_response(base + 1, COMMAND_READ, tags[1], 1'b0, RESET_SEED, RESET_SEED);
+    expect_response(base + 2, COMMAND_READ, tags[2], 1'b0, RESET_DELAY, RESET_DELAY);
+    end_case();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -571,6 +697,7 @@ module reset_skew_tb;
   int seed_count   = 1;
   int all_cases    = 0;
   int all_failed   = 0;
+  int path_ps;
 
   // Both resets, with new delays drawn while they are low
   task automatic bring_up();
@@ -604,6 +731,7 @@ module reset_skew_tb;
       case_failed        = 0;
       scenario_failed[0] = 0;
       scenario_failed[1] = 0;
+      scenario_failed[2] = 0;
       detail_count       = 0;
       bring_up();
       if (case_bad) begin
@@ -626,8 +754,18 @@ module reset_skew_tb;
         end
       end
 
-      $display("RESET SKEW SEED %0d: %0d cases, %0d failed (core reset %0d, configuration reset %0d)",
-               delay_seed, case_total, case_failed, scenario_failed[0], scenario_failed[1]);
+      // Offsets of 20 ps, half the path and the path less 20 ps
+      for (int p = 1; p <= PATH_COUNT; p++) begin
+        path_ps = $rtoi(PATH_STEP * p * 1000.0 + 0.5);
+        for (int w = 0; w < 2; w++) begin
+          host_path_case(p, 20, w);
+          host_path_case(p, path_ps / 2, w);
+          host_path_case(p, path_ps - 20, w);
+        end
+      end
+
+      $display("RESET SKEW SEED %0d: %0d cases, %0d failed (core reset %0d, configuration reset %0d, host path %0d)",
+               delay_seed, case_total, case_failed, scenario_failed[0], scenario_failed[1], scenario_failed[2]);
       all_cases  += case_total;
       all_failed += case_failed;
     end

@@ -3,11 +3,13 @@
 # run.sh : resets near cfg_clk edges with skewed flop inputs
 # ============================================================================
 #
-# Usage: tests/reset_skew/run.sh [--unmended | --rtl DIR]
+# Usage: tests/reset_skew/run.sh [--unmended | --async-ready | --late-ready | --rtl DIR]
 #
-# --unmended builds the RTL kept in tests/reset_skew/unmended, on which the
-# check must fail, and runs 5 seeds in place of 20. --rtl DIR takes every
-# rtl/ file of the design list from DIR instead.
+# --unmended builds the RTL kept in tests/reset_skew/unmended, and
+# --async-ready and --late-ready the top kept in tests/reset_skew/async_ready
+# or late_ready with the other files from rtl/. The check must fail on each,
+# and they run 5 seeds in place of 20. --rtl DIR takes every rtl/ file of the
+# design list from DIR instead.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -36,13 +38,21 @@ case "${1:-}" in
     work=$work/unmended
     seeds=5
     ;;
+  --async-ready | --late-ready)
+    name=${1#--}
+    name=${name/-/_}
+    design=tests/reset_skew/$name/design.json
+    expect="RESET SKEW FAIL"
+    work=$work/$name
+    seeds=5
+    ;;
   --rtl)
     [[ -n ${2:-} ]] || fail "--rtl needs a folder"
     rtl=$(cd "$2" 2> /dev/null && pwd) || fail "no folder $2"
     work=$work/rtl_$(basename "$rtl")
     ;;
   *)
-    echo "usage: $0 [--unmended | --rtl DIR]" >&2
+    echo "usage: $0 [--unmended | --async-ready | --late-ready | --rtl DIR]" >&2
     exit 2
     ;;
 esac
@@ -152,7 +162,7 @@ elif [[ $failed -ne 0 ]]; then
 fi
 echo "$verdict: $reason"
 
-# The unmended RTL must fail on its cases, not on a crash
+# A bad input must fail on its cases, not on a crash
 if [[ $expect == "RESET SKEW PASS" ]]; then
   [[ $verdict == "$expect" ]]
   exit
