@@ -162,9 +162,9 @@ Figure                             SS           FF
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low and may be driven
 from any domain. Each clears only two-stage synchronizers (``rst_n`` one in
-each clock domain), whose outputs reach one-bit registers and gate the
-stream ports, and each can be asserted alone with the effect given in the
-following table (interface section 5).
+each clock domain), whose outputs reach one-bit registers, and those of
+``cfg_rst_n`` also gate the stream ports. Each can be asserted alone with
+the effect given in the following table (interface section 5).
 
 =============  ===================================  ===========================================
 Reset          Release                              Effect when asserted alone
@@ -172,7 +172,8 @@ Reset          Release                              Effect when asserted alone
 ``rst_n``      18th ``clk`` edge with ``rst_n``     registers and LFSRs to their reset values,
                high                                 samples in flight dropped (``dout_valid``
                                                     low), no table write, ``s_axis_tready``
-                                                    low at once, the outstanding command
+                                                    low after the first or second
+                                                    ``cfg_clk`` edge, the outstanding command
                                                     answered CORE_RESET, or normally if its
                                                     result had already crossed back
                                                     (interface section 5.1). Tables, dither
@@ -186,19 +187,16 @@ Reset          Release                              Effect when asserted alone
 ``cfg_rst_n`` must also reset the host's AXI4-Stream interfaces, so that both
 ends abandon open packets.
 
-``s_axis_tready`` falls with ``rst_n`` and ``cfg_rst_n``, and
-``m_axis_tvalid`` with ``cfg_rst_n``, through gates and without a clock.
-These paths run through a synchronizer's clear, which the sign-off timing
-does not trace, so ``make reset-ports`` reports them on the final database
-against the 1.25 ns that the ``cfg_clk`` period leaves after the port
-budget. In run 26 they took at most 313.4, 278.4 and 286.6 ps at SS in
-releases 1.1.1, 1.2.1 and 1.3.1. A host
-that keeps running through a core reset sees ``s_axis_tready`` fall at an
-arbitrary point of a ``cfg_clk`` cycle. Where its stream interface samples
-``s_axis_tready`` in more than one flip-flop, ``rst_n`` should be asserted
-from a register on the falling edge of ``cfg_clk``, so that the output has
-settled before the next rising edge. ``cfg_rst_n`` resets the host's
-interfaces as well, so it needs no such care.
+``cfg_rst_n`` drops ``s_axis_tready`` and ``m_axis_tvalid`` through gates
+and without a clock, since it resets the host's interfaces as well. These
+paths run through a synchronizer's clear, which the sign-off timing does not
+trace, so ``make reset-ports`` reports them on the final database against
+the 1.25 ns that the ``cfg_clk`` period leaves after the port budget. In run
+28 they took at most 276.1, 292.1 and 291.3 ps at SS in releases
+1.1.1, 1.2.1 and 1.3.1. ``rst_n`` reaches no output, which the same target
+checks. A core reset drops ``s_axis_tready`` from a register after a rising
+edge of ``cfg_clk``, so a host whose stream interface keeps running through
+it needs no care in how it asserts ``rst_n``.
 
 5. Power
 ========
@@ -482,8 +480,11 @@ locked bench's items alone (README). For chip integration they change the
 following against 1.1, 1.2 and 1.3.
 
 * **Configuration port.** A response leaves one ``cfg_clk`` edge later, at
-  most 8 cycles after the request's last word (interface section 4.1). The
-  stream ports fall with the reset pins as before (section 4).
+  most 8 cycles after the request's last word (interface section 4.1). A
+  core reset drops ``s_axis_tready`` from a register after the first or
+  second ``cfg_clk`` edge that follows the fall of ``rst_n``, and no longer
+  with the pin, while ``cfg_rst_n`` drops both stream ports at once as
+  before (section 4).
 * **Pins, outline and grid.** Unchanged. Release 1.2.1 keeps 1.2's pins,
   outline and M8 and M9 straps, and 1.3.1 keeps 1.2's pins, outline and
   M9 layer, each checked by its sign-off's ``[frozen]`` table.
@@ -495,7 +496,9 @@ following against 1.1, 1.2 and 1.3.
   and 1.3 did not use, and each port register takes one hold cell on its
   D input.
 * **Views.** The tables above are of the releases before the mend. Release
-  run 27 wrote the views of the mended releases at design commit 01143d4
+  run 28 wrote the views of the mended releases at design commit e3bf5bb
   (``make views views-compare``, each corner's model in a session of its
-  own), and the grade's LEF equals 1.2.1's. They are build products of
-  that commit and were not compared with the earlier releases' views.
+  own). The grade's LEF differs from 1.2.1's only in an obstruction on
+  the SLVT implant layers, since 1.2.1 has no SLVT cell in that run. They
+  are build products of that commit and were not compared with the earlier
+  releases' views.

@@ -710,16 +710,16 @@ added) belong to an ECO and do not apply to a new run.
 13.3 Outcome
 ------------
 
-Release run 27 built all three (runs/27_hold_cells_release.rst). Release
-1.3.1 is signed off, and 1.2.1's ``[frozen]`` check passes. The sign-off of
-1.1.1 and 1.2.1 stays open on the locked bench's ``workload`` run on their
-netlists, which passes on their RTL: with seed 1 the netlist build takes
-another random course through the bench, since the simulator draws every
-process's random values from one generator in the order in which it runs
-them, and the marked sample then misses the bench's fixed threshold.
-Their ``power`` and ``ir`` checks take the workload run with seed 3. The
-hold buffers (870, 852 and 847) are within the target of 1,500, and no pin
-is over the slew limit, with the flow changes of section 13.4.
+Release run 28 built all three at design commit e3bf5bb, which also carries
+the registered core reset term at ``s_axis_tready`` of section 4.2
+(runs/28_core_reset_ready_release.rst). Every check of the three sign-offs
+passes but the locked bench's check that ``s_axis_tready`` is low at every
+``cfg_clk`` edge from the fall of ``rst_n`` on, which the registered term
+misses at the first edge by design, and ``coverage`` and ``mutants``, which
+need every bench run to pass. 1.2.1's and the grade's ``[frozen]`` checks
+pass, and ``power`` and ``ir`` take the workload run with its default seed.
+The hold buffers (641, 807 and 826) are within the target of 1,500, and no
+pin is over the slew limit, with the flow changes of section 13.4.
 
 13.4 Hold cells and slew repair
 -------------------------------

@@ -60,6 +60,9 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 27   27_hold_cells_rel..   routed, 1.1.1       +16.3    0         +3.8     0         0    8,799
 27   27_hold_cells_rel..   routed, 1.2.1       +11.6    0         +6.8     0         0    8,895
 27   27_hold_cells_rel..   routed, grade       +16.0    0         +7.6     0         0    9,046
+28   28_core_reset_rea..   routed, 1.1.1       +22.3    0         +4.0     0         0    8,787
+28   28_core_reset_rea..   routed, 1.2.1       +16.5    0         +6.7     0         0    8,885
+28   28_core_reset_rea..   routed, grade       +19.0    0         +8.3     0         0    9,031
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -141,6 +144,10 @@ failed their sign-offs on slew, the hold buffer target and the locked
 bench. Run 27, ``make signoff`` from a clean clone of 01143d4 with the HB
 hold cells and the route ECO's slew repair, ends SIGNOFF PASS for the grade
 and SIGNOFF OPEN for 1.1.1 and 1.2.1 on the items of signoff/pending.
+Run 28, ``make signoff`` from a clean clone of e3bf5bb, in which a core
+reset reaches ``s_axis_tready`` only from a register, ends SIGNOFF OPEN for
+all three on the locked bench's check of that port in a core reset
+(signoff/pending).
 
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed
@@ -199,6 +206,12 @@ platform CI               landing of 1.0          536 s        --
                                                                each, run 27
 ``make ci``               clean clone of 57b7e16  868 s        through .ci/run with an empty HOME,
                                                                25 steps passing, run 27
+``make signoff``          clean clone of e3bf5bb  11,738 s     three lanes side by side at 5 threads
+                                                               each, run 28
+``make views``            run 28's databases      19 min 20 s  ``make views views-compare`` at 3
+                                                               threads, beside the own checks; the
+                                                               1.1.1 comparison, which the LEF
+                                                               miss stopped, took 1 min 46 s after
 ``make views``            run 27's databases      17 min       ``make views views-compare`` at 3
                                                                threads, beside the sign-off of 1.1.1
                                                                and 1.2.1
