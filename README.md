@@ -23,7 +23,9 @@ lanes blue and green, other logic grey, transmit pipe orange.*
 Each release is given in the following table with the design commit that
 its release run built from a clean checkout and the documents commit that
 records the run. Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset mend of
-doc/plan.rst section 13, and 1.3.1 alone of them is signed off. Every run is listed in runs/README.rst. Release 1.2 was
+doc/plan.rst section 13 and, from run 28, the core reset's registered term
+at `s_axis_tready` (plan section 4.2). None of the three is signed off at
+that design commit. Every run is listed in runs/README.rst. Release 1.2 was
 first signed off by run 19's run B (design commit 72363bf, documents
 commit 6144fb5), whose 1.1 stage a clean build did not repeat; run 20
 replaces it.
@@ -34,85 +36,89 @@ replaces it.
 | 1.1 | 30b2bae | 24e3b82 | run 16 (runs/16_port_clocks_release.rst) | SIGNOFF PASS, every own check passing |
 | 1.2 | c392d29 | 573aeb7 | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
 | 1.3 (1,228.8 MHz grade) | 3638f03 | e6da950 | run 25 (runs/25_grade_release.rst) | SIGNOFF OPEN for embarras_lin_1228 on the locked bench's items in signoff/pending, `[frozen]` passing; 1.1 and 1.2 SIGNOFF PASS again in the same run |
-| 1.3.1 (grade, reset mend) | 01143d4 | e979d59 | run 27 (runs/27_hold_cells_release.rst) | SIGNOFF PASS for embarras_lin_1228, every own check passing |
-| 1.1.1 and 1.2.1 (reset mend) | 01143d4 (pending rows and power seed 8557938) | e979d59 | run 27 | SIGNOFF OPEN for embarras_lin and embarras_lin_saturation on the locked bench's `workload` run on their netlists (signoff/pending), every own check passing |
+| 1.3.1 (grade, reset mend) | 01143d4 | e979d59 | run 27 (runs/27_hold_cells_release.rst) | SIGNOFF PASS for embarras_lin_1228, every own check passing; `s_axis_tready` still fell with `rst_n` |
+| 1.1.1, 1.2.1 and 1.3.1 (registered ready) | e3bf5bb | 7624046 | run 28 (runs/28_core_reset_ready_release.rst) | SIGNOFF OPEN for embarras_lin, embarras_lin_saturation and embarras_lin_1228 on the locked bench's check of `s_axis_tready` in a core reset (signoff/pending), every own check passing but the grade's LEF comparison with 1.2.1 |
 
 ## Targets and results
 
-Each target is given in the following table with the figures of the mended
-releases from release run 27 (design commit 01143d4,
-runs/27_hold_cells_release.rst), whose limits are the grade's where they
-differ. The block is flat, so its timing is the flat timing. The figures of
-the releases before the mend are in their run records (1.1 run 16, 1.2 run
-20, 1.3 run 25).
+Each target is given in the following table with the figures of the
+releases from release run 28 (design commit e3bf5bb,
+runs/28_core_reset_ready_release.rst), whose limits are the grade's where
+they differ. The block is flat, so its timing is the flat timing. The
+figures of the releases before are in their run records (1.1 run 16, 1.2
+run 20, 1.3 run 25, 1.1.1 to 1.3.1 at 01143d4 run 27).
 
 | Target | Limit | 1.1.1 | 1.2.1 | 1.3.1 grade | Source |
 |---|---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C) / TT / FF, 5 % OCV, 27 ps uncertainty, 904.22 ps (grade 813.80 ps) | slack >= 0 | func +16.3 / +250.9 / +298.9 ps, shift +45.6 ps at SS | func +11.6 / +244.9 / +293.9 ps, shift +45.7 ps at SS | func +16.0 / +166.2 / +213.4 ps, shift +47.1 ps at SS | sign-off `slack`  |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +20.8 / +13.0 / +3.8 ps | +21.9 / +13.9 / +6.8 ps | +21.7 / +15.0 / +7.6 ps (goal at least +6 ps at FF) | sign-off `slack`  |
-| Port register window at SS | at most 45.2 ps (grade 40.69 ps) | 38.77 ps | 37.48 ps | 34.34 ps | sign-off `clocks`  |
+| Setup at SS (0.63 V, 100 C) / TT / FF, 5 % OCV, 27 ps uncertainty, 904.22 ps (grade 813.80 ps) | slack >= 0 | func +22.3 / +238.4 / +292.3 ps, shift +77.8 ps at SS | func +16.5 / +227.3 / +289.7 ps, shift +71.1 ps at SS | func +19.0 / +164.7 / +211.6 ps, shift +33.7 ps at SS | sign-off `slack`  |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +20.7 / +11.5 / +4.1 ps (+4.0 ps in shift) | +21.2 / +13.4 / +6.7 ps | +22.7 / +15.4 / +8.3 ps (goal at least +6 ps at FF) | sign-off `slack`  |
+| Port register window at SS | at most 45.2 ps (grade 40.69 ps) | 42.22 ps | 24.67 ps | 31.01 ps | sign-off `clocks`  |
 | Slew at SS | at most 320 ps | no pin over | no pin over | no pin over | sign-off `electrical`  |
-| Throughput, count in to sample out, transmit bus latency | 8 samples per cycle, at most 10 cycles, exactly 2 cycles | 8.000, 4, 2 (RTL; the netlist runs are pending) | 8.000, 4, 2 (RTL; the netlist runs are pending) | 8.000, 4, 2 | bench `workload`  |
-| SLVT share of cells | at most 25 % | 0.00 % | 0.08 % | 9.30 % | scripts/check_vt.tcl on the final database  |
-| Starting utilization | 53 % | 52.68 % | 52.94 % | 52.94 % | scripts/check_floorplan.tcl, all floorplan targets met  |
+| Throughput, count in to sample out, transmit bus latency | 8 samples per cycle, at most 10 cycles, exactly 2 cycles | 8.000, 4, 2 | 8.000, 4, 2 | 8.000, 4, 2 | bench `workload`, on the RTL and both netlists  |
+| SLVT share of cells | at most 25 % | 0.28 % | 0.00 % | 8.85 % | scripts/check_vt.tcl on the final database  |
+| Starting utilization | 53 % | 52.60 % | 52.96 % | 52.96 % | scripts/check_floorplan.tcl, all floorplan targets met  |
 | Outline | 2:1 rectangle | 179.82 x 89.91 um die (16,168 um2) | same; ports, pins, order, outline, M8 and M9 `frozen` against 1.1.1 | same; ports, pins, order, outline and M9 `frozen` against 1.2 | sign-off `goals`, `frozen`  |
-| Static IR drop per rail, 3 mW per table (grade 3.34 mW) | 3 % | VDD 2.707 %, VSS 2.631 % | VDD 2.384 %, VSS 2.631 % | VDD 1.663 %, VSS 2.109 % | sign-off `ir`  |
-| Standard cells | planned 44,450 at synthesis, ceiling 90,000 | 44,105 synthesized, 41,117 logic, 46,168 placed | 44,425 synthesized, 41,428 logic, 46,928 placed | 44,425 synthesized, 48,686 placed | sign-off `size`, `placement`  |
-| Hold buffers | at most 1,500 | 870 | 852 | 847 | scripts/hold_buffers.tcl  |
+| Static IR drop per rail, 3 mW per table (grade 3.34 mW) | 3 % | VDD 2.378 %, VSS 2.631 % | VDD 2.193 %, VSS 2.861 % | VDD 1.663 %, VSS 2.109 % | sign-off `ir`  |
+| Standard cells | planned 44,450 at synthesis, ceiling 90,000 | 44,131 synthesized, 41,191 logic, 46,183 placed | 44,382 synthesized, 41,384 logic, 46,748 placed | 44,382 synthesized, 48,510 placed | sign-off `size`, `placement`  |
+| Hold buffers | at most 1,500 | 641 | 807 | 826 | scripts/hold_buffers.tcl  |
 | Table macros | eight 64x64 1R1W | eight `fakeregfile_64x64`, 1,872.6 um2 | same | same | sign-off `goals`  |
 | DRC, LVS | clean | no marker judged, LVS clean, 0 router violations | same | same | sign-off `drc`, `lvs`, `routing`  |
-| Power at TT, bench `workload` | reported | 97.55 mW (72.8 mW in the tables), seed 3 | 97.90 mW, seed 3 | 109.14 mW, seed 1 | sign-off `power`  |
+| Power at TT, bench `workload` | reported | 97.36 mW (72.8 mW in the tables) | 97.73 mW | 109.15 mW | sign-off `power`  |
 
 ## What is closed and what is open
 
 The RTL at HEAD carries the reset mend of doc/plan.rst section 13: no
 register of the configuration domain takes a reset pin's asynchronous fall
 as data, so a reset near a `cfg_clk` edge no longer hangs the configuration
-port or runs a partly loaded command. tests/reset_skew passes on it and
-fails on the RTL before it. The interface specification and integration
-notes describe the mended design, whose response leaves one `cfg_clk` edge
-later than before (interface section 4.1).
+port or runs a partly loaded command. Since e3bf5bb a core reset also
+reaches `s_axis_tready` only from a register, so the port falls after the
+first or second `cfg_clk` edge after `rst_n` falls, and a host that samples
+it through a board path agrees with the block on every word (interface
+section 5.1). Only `cfg_rst_n`, the stream interfaces' own reset, still
+drops the ports at once. tests/reset_skew passes on this RTL and fails on
+the RTL before each change. The interface specification and integration
+notes describe this design.
 
-Release run 27 built the mended releases from a clean clone of 01143d4
-(runs/27_hold_cells_release.rst):
+Release run 28 built the three releases from a clean clone of e3bf5bb
+(runs/28_core_reset_ready_release.rst):
 
-* **1.3.1** (embarras_lin_1228): SIGNOFF PASS, 29 checks passing, with
-  `[frozen]` passing against 1.2 and every own check passing. Its LEF now
-  equals 1.2.1's (`make grade-lef-compare`), since 1.2.1 carries SLVT cells
-  too.
-* **1.1.1** (embarras_lin): SIGNOFF OPEN, 27 checks passing, open on
-  `gatesim` alone.
-* **1.2.1** (embarras_lin_saturation): SIGNOFF OPEN, 28 checks passing, open
-  on `gatesim` alone, with `[frozen]` passing against 1.1.1.
+* **1.1.1** (embarras_lin): SIGNOFF OPEN, 24 checks passing.
+* **1.2.1** (embarras_lin_saturation): SIGNOFF OPEN, 25 checks passing,
+  with `[frozen]` passing against 1.1.1.
+* **1.3.1** (embarras_lin_1228): SIGNOFF OPEN, 25 checks passing, with
+  `[frozen]` passing against 1.2 and its goals met (hold at FF +8.3 ps).
 
-The open items are the locked bench's `workload` run of seed 1 on the
-synthesized and final netlists of 1.1.1 and 1.2.1 (signoff/pending). It
-passes on their RTL. On the netlists it takes 232 commands against the RTL's
-219, because Verilator 5.046 draws `$urandom` from one generator per
-thread, so the bench's random course follows the order in which the
-simulator runs its processes, and the netlist build orders them otherwise.
-The adapted table then leaves the marked sample above the bench's fixed
-mark threshold of -31,000, and the run reports latency -1, its only
-mismatch. The same build with a passive monitor bound takes the RTL's
-course and passes, and other seeds pass. The bench's mark detection needs
-its owner's fix. `power` and `ir` of 1.1.1 and 1.2.1 take their activity
-from the workload run with seed 3, which passes on all three final
-netlists; the grade's from seed 1.
+All three are open on the same items of signoff/pending and on nothing
+else. The locked bench checks at every `cfg_clk` edge that `s_axis_tready`
+is low from the fall of `rst_n` on, which only an asynchronous gate from
+the pin can meet and which the AXI4-Stream handshake rule forbids. With
+the registered term the port is still high at the first edge after the
+fall wherever the parser is ready, so the errors, core_reset and resets
+runs fail on the RTL and on both netlists, with that line as their only
+mismatch. `coverage` and `mutants` need every run to pass and are
+therefore not judged; both last passed on 01143d4 (run 27), whose RTL
+differs in the one term of `stream_enable`. The check needs its owner's
+change. The workload run now passes on every netlist with the lock's new
+mark threshold, and `power` and `ir` take its default seed. Every own check
+passes on all three but the comparison of the grade's LEF with 1.2.1's
+(below). The clock gate check accepts the bench's line named
+above and counts it (tests/README.rst section 1).
 
-Run 27 also closed the two layout items that run 26 left open. Every hold
-repair now takes the HB4xp67 delay cell, which the platform's barred list
-had left out, and the hold buffers fell from 1,749, 1,655 and 1,843 to 870,
-852 and 847. The route ECO repairs slew on the extracted route, and no pin
-is over the limit. Hold at FF is +3.8 ps in 1.1.1, under the 4 to 6 ps
-that flat timing at a chip top can take from a block. The views of run 27
-were written in its clone and checked against the flat block (`make views
-views-compare`); they are not compared with the views of the releases
-before the mend.
-
-Releases 1.1 and 1.2 (run 20) and the grade 1.3 (run 25) were signed off
-before the mend and carry the fault. Their configuration port can hang,
-until `cfg_rst_n`, on a core reset that falls within a few hundred
-picoseconds of a `cfg_clk` edge while a command executes, and a
+Hold at FF is +4.1 ps in 1.1.1, under the 4 to 6 ps that flat timing at a
+chip top can take from a block. The grade's LEF is not 1.2.1's line for line (`make grade-lef-compare`:
+1 difference): it carries an obstruction on the SLVT implant layers that
+1.2.1's lacks, because 1.2.1 has no SLVT cell in run 28 (0.08 % in run 27,
+when the two LEFs were equal). Pins, outline and every other layer agree.
+The views of run 28 were written in
+its clone and checked against the flat block (`make views
+views-compare`); they are not compared with the views of earlier
+releases. No release is signed off at HEAD's design. Release 1.3.1 at
+01143d4 (run 27) was signed off, and it and every earlier release drop
+`s_axis_tready` with `rst_n` at any point of a `cfg_clk` cycle, where a
+host can lose a word. Releases 1.1 and 1.2 (run 20) and the grade 1.3 (run
+25) were signed off before the reset mend as well, and their configuration
+port can also hang, until `cfg_rst_n`, on a core reset that falls within a
+few hundred picoseconds of a `cfg_clk` edge while a command executes, and a
 configuration reset in mid-packet can execute a command whose word loaded
 only in part.
 
@@ -124,24 +130,23 @@ held to the ECO's own targets (no 1.1 cell moved, at most 2,800 cells
 added), which 1.2 met in run 20. The ECO's stages stay in
 eco/saturation/eco_layout.mk, outside the build and CI, and run at design
 commit 3638f03. The grade is not claimed as a power drop-in
-(doc/integration.rst section 10). Run 27 built all three at five threads a
-lane; builds at other thread counts were not run. The only change to a
-build input after 01143d4 is a comment in flow/supply_pins.tcl.
+(doc/integration.rst section 10). Run 28 built all three at five threads a
+lane; builds at other thread counts were not run. No build input changed
+after e3bf5bb.
 
 Known limitations: the table macro has a typical-only Liberty, so paths
 through the tables and the IR drop (3 mW per table assumed, 3.34 mW in the
 grade) are estimates. Its GDS cell is empty. The kit has no LVS deck, so the
 sign-off traces metal to pins, and the DRC deck runs on 36 of 162 windows.
 The timing models' earliest clock-to-output is their latest one. The
-sign-off mutation run reports two survivors that cannot change a port
+last sign-off mutation run (run 27, at 01143d4) reported two survivors that cannot change a port
 (tb/README.rst, section 6). The project's clock gate check catches the
 first (`!freeze` stuck at 1 in a lane's clock gate enable), and the
 argument for the second stands. The sign-off timing does not trace through
-a flip-flop's clear, so the reset pins' paths to the stream ports are
-reported by `make reset-ports` (integration notes section 4). The reset
-skew simulation models no metastability, and it leaves out a core reset
-falling just before an edge at which a word is offered, where the host and
-the block can differ by the specification (interface section 5.1). Release
+a flip-flop's clear, so `make reset-ports` reports the paths from
+`cfg_rst_n` to the stream ports and checks that `rst_n` reaches no output
+(integration notes section 4). The reset skew simulation models no
+metastability and no delay in logic or clock paths. Release
 1.2's threshold swap stage looks cells up by name and misses those whose
 names hold brackets; it is kept so that 1.2 builds the same database, and
 the grade uses a lookup without that gap. The 1.1 database that build/
@@ -171,8 +176,8 @@ beside it (`make saturation-final`: the patches of eco/saturation/ applied
 to a copy under build/eco/saturation/, then release 1.1's flow, build
 variant `saturation`), and the 1,228.8 MHz grade (`make grade`, build
 variant `grade`), the three side by side, and runs the sign-off of each
-with the own checks (tests/README.rst). Run 27 ran it as `make signoff
-NUM_CORES=5 GRADE_CORES=5` in 12,626 s.
+with the own checks (tests/README.rst). Run 28 ran it as `make signoff
+NUM_CORES=5 GRADE_CORES=5` in 11,738 s.
 `make views` writes the hand-off views of all three into build/views,
 with the grade's LEF compared with 1.2.1's, and `make views-compare` checks
 them against the flat block (doc/integration.rst).
