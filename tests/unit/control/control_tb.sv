@@ -85,7 +85,11 @@ module control_tb;
   bit core_in_reset = 1'b1;
   bit cfg_in_reset = 1'b1;
 
+  // cfg_clk edges since the last fall of rst_n, the first one counting 1
+  int core_cfg_edges = 0;
+
   always @(negedge rst_n) core_fell = 1'b1;
+  always @(negedge rst_n) core_cfg_edges = 0;
   always @(negedge cfg_rst_n) cfg_fell = 1'b1;
 
   // Register strobes, preload strobes and their commit
@@ -140,16 +144,18 @@ module control_tb;
     end
   end
 
-  // Streams in reset
+  // Streams in reset. A core reset takes s_axis_tready down after the first
+  // or second cfg_clk edge after the fall of rst_n.
   always @(posedge cfg_clk) begin
+    core_cfg_edges++;
     if (cfg_in_reset && s_axis_tready) begin
       fail("s_axis_tready high in configuration reset");
     end
     if (cfg_in_reset && m_axis_tvalid) begin
       fail("m_axis_tvalid high in configuration reset");
     end
-    if ((core_in_reset || !rst_n) && s_axis_tready) begin
-      fail("s_axis_tready high in core reset");
+    if ((core_in_reset || !rst_n) && core_cfg_edges >= 3 && s_axis_tready) begin
+      fail($sformatf("s_axis_tready high in core reset, edge %0d after the fall of rst_n", core_cfg_edges));
     end
 
     if (!cfg_rst_n || cfg_fell) begin
