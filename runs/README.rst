@@ -208,6 +208,8 @@ platform CI               landing of 1.0          536 s        --
                                                                25 steps passing, run 27
 ``make signoff``          clean clone of e3bf5bb  11,738 s     three lanes side by side at 5 threads
                                                                each, run 28
+``make ci``               clean clone of 9a461a9  810 s        through .ci/run with an empty HOME,
+                                                               27 steps passing, run 28
 ``make views``            run 28's databases      19 min 20 s  ``make views views-compare`` at 3
                                                                threads, beside the own checks; the
                                                                1.1.1 comparison, which the LEF

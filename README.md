@@ -168,8 +168,8 @@ simulation, the reset skew simulation and the own checks on their bad
 inputs, and ends with a line of passed and failed counts, and runs the
 grade's lock and design checks, synthesis, floorplan check and flow through
 global placement with its early sign-off beside the 1.x steps. From a
-clean clone of 57b7e16 through .ci/run with an empty HOME it took 868 s (25
-steps passing), with no other run on the machine but `make reset-ports`.
+clean clone of 9a461a9 through .ci/run with an empty HOME it took 810 s (27
+steps passing), alone on the machine.
 
 `make signoff` builds release 1.1.1 from the RTL to the GDS, release 1.2.1
 beside it (`make saturation-final`: the patches of eco/saturation/ applied
