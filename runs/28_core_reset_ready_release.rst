@@ -43,7 +43,7 @@ e3bf5bb  ``stream_enable = cfg_rst_n_sync`` (rtl/embarras_lin.sv). A core
          and 1.2.1 take the workload run's default seed again, and the
          pending list gains the locked bench's check of the port in a core
          reset (section 5). The constraints change in a comment only.
-ce0b7a3  ``make reset-ports`` requires that ``rst_n`` reach no output, the
+aa03e16  ``make reset-ports`` requires that ``rst_n`` reach no output, the
          clock gate check accepts the bench's line of section 5, the
          latency check accepts no mismatch, and the interface
          specification follows the change. No build input changes.
