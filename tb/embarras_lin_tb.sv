@@ -505,6 +505,11 @@ module embarras_lin_tb;
   bit          response_waiting  = 1'b0;
   logic [32:0] response_word     = '0;
   int          response_falls    = 0;
+  int          core_fall_edges   = 0;
+  real         ready_change_time = -1.0e9;
+
+  always @(posedge s_axis_tready or negedge s_axis_tready)
+    ready_change_time = $realtime;
 
   always @(posedge cfg_clk) begin
     bit core_resetting;
@@ -521,10 +526,22 @@ module embarras_lin_tb;
     end
     cfg_falls_counted = cfg_reset_falls;
 
-    // The core is in reset from the fall of rst_n to its cycle 0
+    // The core is in reset from the fall of rst_n to its cycle 0. s_axis_tready changes only
+    // after cfg_clk edges, so it holds its value up to the first edge after the fall, may
+    // still be high at the second, and is low from the third.
     core_resetting = rst_n !== 1'b1 || core_reset_seen != core_reset_falls || core_in_reset;
+    if (!core_resetting)
+      core_fall_edges = 0;
+    else if (core_fall_edges < 3)
+      core_fall_edges++;
 
-    if ($realtime > 3.0 && (core_resetting || cfg_side_in_reset)) begin
+    if ($realtime > 3.0 && core_fall_edges == 1 && cfg_rst_n && !cfg_side_in_reset) begin
+      check_count++;
+      if ((ready_change_time >= core_reset_time) != fault_on("ready_at_reset_fall"))
+        fail($sformatf("s_axis_tready changed at %0.3f ns, after the fall of rst_n at %0.3f ns and before a cfg_clk edge",
+                       ready_change_time, core_reset_time));
+    end
+    if ($realtime > 3.0 && ((core_resetting && core_fall_edges >= 3) || cfg_side_in_reset)) begin
       check_count++;
       if ((s_axis_tready !== 1'b0) != fault_on("ready_in_reset"))
         fail($sformatf("s_axis_tready %b with the %s in reset (cycle %0d)", s_axis_tready,

@@ -77,7 +77,7 @@
    int    ring_total     = 16;
    event  stop_run;
  
-@@ -577,7 +584,7 @@
+@@ -594,7 +601,7 @@
      end else if (command == 1) begin
        if (sent != 2)
          cmd_allowed[id] = status_bit(STATUS_LENGTH);
@@ -86,7 +86,7 @@
          cmd_allowed[id] = status_bit(STATUS_RANGE);
        else begin
          cmd_allowed[id] = status_bit(STATUS_OK);
-@@ -587,7 +594,7 @@
+@@ -604,7 +611,7 @@
      end else if (command == 2) begin
        if (sent != 1)
          cmd_allowed[id] = status_bit(STATUS_LENGTH);
@@ -95,7 +95,7 @@
          cmd_allowed[id] = status_bit(STATUS_RANGE);
        else
          cmd_allowed[id] = status_bit(STATUS_OK);
-@@ -781,6 +788,8 @@
+@@ -798,6 +805,8 @@
        return;
      end
      reach_count[REACH_STATUS + status]++;
@@ -104,7 +104,7 @@
      if (cmd_named[id] >= 0 && status == STATUS_OK
          && (cmd_named[id] != REACH_FIRST_ACCESS || cmd_first[id] == 2))
        reach_count[cmd_named[id]]++;
-@@ -843,7 +852,7 @@
+@@ -860,7 +869,7 @@
          fail($sformatf("%s: write answered with data %h", name, data_word));
        add_register_event(stamp_cycle, id, 1'b0);
      end else begin
@@ -113,7 +113,7 @@
          check_count++;
          if ((data_word !== cmd_value[cmd_written_by[id]]) != fault_on("read_after_write"))
            fail($sformatf("%s: read %h right after a write of %h", name, data_word,
-@@ -919,7 +928,15 @@
+@@ -936,7 +945,15 @@
    localparam int REACH_FIRST_ACCESS        = 25;
    localparam int REACH_HELD_RESPONSE       = 26;
    localparam int REACH_FIRST_SAMPLE        = 27;
@@ -130,7 +130,7 @@
  
    string       reach_name [REACH_TOTAL] = '{
      "y_high", "y_low", "acc1_high", "acc1_low", "acc2_high", "acc2_low",
-@@ -927,7 +944,8 @@
+@@ -944,7 +961,8 @@
      "status_ok", "status_command", "status_length", "status_range", "status_not_frozen",
      "status_core_reset", "amplitude_edge", "delay_edge", "step_edge", "control_edge",
      "read_after_write", "preload_after_adapt", "other_phase_adapting", "first_access",
@@ -140,7 +140,7 @@
    int          reach_count [REACH_TOTAL];
    int          step_count  [8][16];
  
-@@ -945,12 +963,12 @@
+@@ -962,12 +980,12 @@
    int          window_base     [$];
    bit          window_unknown  [$];
  
@@ -159,7 +159,7 @@
    logic [30:0] model_lfsr       [8];
    bit          lfsr_known      [8];
    bit          seed_loaded     [8];
-@@ -978,6 +996,23 @@
+@@ -995,6 +1013,23 @@
    bit          sample_dither   [16][8];
    int          sample_y        [16][8];
    bit          sample_known    [16][8];
@@ -183,7 +183,7 @@
  
    function automatic void add_register_event(int c, int id, bit is_read);
      event_cycle.push_back(c);
-@@ -1007,6 +1042,117 @@
+@@ -1024,6 +1059,117 @@
    function automatic void uncertain_register(int phase, int address, logic [31:0] value);
      register_alt_ok[phase][address] = 1'b1;
      register_alt[phase][address]    = int'(value);
@@ -301,7 +301,7 @@
    endfunction
  
    function automatic void add_window(int start, int stop, int phase, int first, int count,
-@@ -1089,6 +1235,8 @@
+@@ -1106,6 +1252,8 @@
            register_alt_ok[p][a] = 1'b0;
          end
          pending_valid[p] = 1'b0;
@@ -310,7 +310,7 @@
        end
      end
      for (int p = 0; p < phase_total; p++)
-@@ -1106,11 +1254,16 @@
+@@ -1123,11 +1271,16 @@
        register_alt_ok[phase][address] = 1'b0;
        if (address == REG_SEED)
          seed_loaded[phase] = 1'b1;
@@ -327,7 +327,7 @@
      // Dither state and pin
      for (int p = 0; p < phase_total; p++) begin
        if (cycle_kind[c - 1] != KIND_NORMAL) begin
-@@ -1173,7 +1326,9 @@
+@@ -1190,7 +1343,9 @@
        address = cmd_address[id];
        value   = int'(cmd_data[id]);
        model_checks++;
@@ -338,7 +338,7 @@
          if (value != int'(model_lfsr[phase]))
            fail($sformatf("cycle %0d: read of phase %0d SEED returned %h, not the LFSR state %h",
                           c, phase, value, model_lfsr[phase]));
-@@ -1246,6 +1401,22 @@
+@@ -1263,6 +1418,22 @@
          sample_y[slot][p]     = y;
          sample_known[slot][p] = known;
  
@@ -361,7 +361,7 @@
          if (out_valid && checking_started(t + 4)) begin
            observed = int'($signed(data_seen[t + 4][16 * p +: 16]));
            if (!known && (setup_end_cycle < 0 || t < setup_end_cycle)) begin
-@@ -1433,11 +1604,26 @@
+@@ -1450,11 +1621,26 @@
      return make_word(offset, slope, acc1, acc2, (segment % 3 == 0) ? 15 : $urandom_range(12, 15));
    endfunction
  
@@ -390,7 +390,7 @@
      void'(preload(phase, first, words, setup));
    endfunction
  
-@@ -1553,20 +1739,20 @@
+@@ -1570,20 +1756,20 @@
      int stamp_limit;
      logic [63:0] words [$];
  
@@ -419,7 +419,7 @@
      golden_cycles = int'(golden_params[0]);
      golden_check  = int'(golden_params[1]);
      if (golden_cycles < 1 || golden_cycles > GOLDEN_MAX || golden_check >= golden_cycles) begin
-@@ -1624,21 +1810,25 @@
+@@ -1641,21 +1827,25 @@
  
      start_run();
      set_mode_all(MODE_MASK);
@@ -450,7 +450,7 @@
          spacing_count[p]  = 0;
          segment_mask[p]   = '0;
          for (int i = 0; i < 5; i++)
-@@ -1752,9 +1942,12 @@
+@@ -1769,9 +1959,12 @@
      void'(write_register(5, REG_SEED, 32'h8000_0000));
      void'(write_register(6, REG_CONTROL, 2));
      void'(write_register(7, REG_DELAY, 32'hFFFF_FFE8));
@@ -464,7 +464,7 @@
      void'(read_register(3, 7));
  
      // Preload to a phase that adapts
-@@ -2401,7 +2594,8 @@
+@@ -2418,7 +2611,8 @@
            REG_DELAY:     value = $urandom_range(8, 31);
            REG_AMPLITUDE: value = $urandom_range(0, 4000);
            REG_STEP:      value = $urandom_range(5, 12);
@@ -474,7 +474,7 @@
          endcase
          write_id = write_register(p, a, value);
          read_id  = read_register(p, a);
-@@ -2439,6 +2633,184 @@
+@@ -2456,6 +2650,184 @@
      core_cycles(100);
    endtask
  
@@ -659,7 +659,7 @@
    // ==========================================================================
    // Run control
    // ==========================================================================
-@@ -2499,6 +2871,15 @@
+@@ -2516,6 +2888,15 @@
          if (missing > 0)
            fail($sformatf("%0d phase and STEP pairs without a step:%s", missing, line));
        end
@@ -675,7 +675,7 @@
        default: begin
        end
      endcase
-@@ -2524,6 +2905,10 @@
+@@ -2541,6 +2922,10 @@
      if (model_skipped > unchecked_limit)
        fail($sformatf("%0d samples unchecked after the first preload, limit %0d", model_skipped,
                       unchecked_limit));
@@ -686,7 +686,7 @@
      check_reach();
      if (error_count == 0 && model_checks > 0) begin
        $display("BENCH PASS");
-@@ -2536,7 +2921,7 @@
+@@ -2553,7 +2938,7 @@
  
    initial begin : watchdog
      int limit_ns;
@@ -695,7 +695,7 @@
      void'($value$plusargs("watchdog_ns=%d", limit_ns));
      #(limit_ns);
      fail($sformatf("watchdog after %0d ns in cycle %0d", limit_ns, cycle));
-@@ -2599,6 +2984,18 @@
+@@ -2616,6 +3001,18 @@
        pending_segment[p] = 0;
        pending_word[p]   = '0;
        pending_known[p]  = 1'b0;
@@ -714,7 +714,7 @@
        for (int a = 0; a < register_total; a++) begin
          model_register[p][a]  = reset_value(p, a);
          register_alt_ok[p][a] = 1'b0;
-@@ -2628,6 +3025,7 @@
+@@ -2645,6 +3042,7 @@
          sample_dither[i][p]   = 1'b0;
          sample_y[i][p]        = 0;
          sample_known[i][p]    = 1'b0;
@@ -722,7 +722,7 @@
        end
      end
      $display("test %s seed %0d: clk %0.5f ns, cfg_clk %0.2f ns offset %0.4f ns, LMS_FRACTION_BITS %0d",
-@@ -2645,6 +3043,8 @@
+@@ -2662,6 +3060,8 @@
        "cfg_reset":      run_cfg_reset();
        "resets":         run_resets();
        "collisions":     run_collisions();
