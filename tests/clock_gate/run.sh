@@ -99,12 +99,6 @@ echo "clock_gate: built in $((SECONDS - start)) s"
 
 # A run passes on BENCH PASS, a zero exit, no pulse and a judged cycle on
 # every phase. The check stops the run at its first pulse.
-#
-# The bench's ready_in_reset check wants s_axis_tready low at the first
-# cfg_clk edge after rst_n falls, which the port meets only one edge later
-# (signoff/pending). A BENCH FAIL is accepted when every one of its counted
-# mismatches is that line, and the count says so.
-ready_line="^MISMATCH at [0-9.]+ ns: s_axis_tready 1 with the +core in reset"
 failed=0
 for test in $tests; do
   log=$work/$test.log
@@ -114,22 +108,9 @@ for test in $tests; do
   judged=$(grep -oE "^clock_gate: phase [0-7], [1-9][0-9]* frozen cycles judged" "$log" \
     | cut -d, -f1 | sort -u | wc -l)
   cycles=$(awk '/^clock_gate: phase/ { sum += $4 } END { print sum + 0 }' "$log")
-  mismatches=$(grep -E "^[0-9]+ mismatches$" "$log" | cut -d' ' -f1)
-  ready_mismatches=$(grep -cE "$ready_line" "$log")
-  verdict=fail
-  if grep -q "^BENCH PASS" "$log"; then
-    verdict=pass
-  elif grep -q "^BENCH FAIL" "$log" && [[ -n $mismatches && $mismatches -eq $ready_mismatches ]] \
-       && [[ $(grep -c "^MISMATCH" "$log") -eq $mismatches ]]; then
-    verdict=ready
-  fi
-  if [[ $status -eq 0 && $verdict != fail ]] && ! grep -q "gated clock pulsed" "$log" \
+  if [[ $status -eq 0 ]] && grep -q "^BENCH PASS" "$log" && ! grep -q "gated clock pulsed" "$log" \
      && [[ $judged -eq 8 ]]; then
-    if [[ $verdict == ready ]]; then
-      echo "clock_gate: $test passed, $cycles frozen cycles judged on 8 phases (bench mismatches accepted: $mismatches of ready_in_reset)"
-    else
-      echo "clock_gate: $test passed, $cycles frozen cycles judged on 8 phases"
-    fi
+    echo "clock_gate: $test passed, $cycles frozen cycles judged on 8 phases"
   else
     echo "clock_gate: $test failed (exit $status, $judged phases judged), see $log"
     failed=$((failed + 1))
