@@ -49,10 +49,12 @@ black boxes.
 
 The LEF abstract has the signal pins at the die edge, each a rectangle of
 the layer's width and 0.3 um deep, on M5 and, for the transmit bus, on M7.
-The supply pins are the M9 straps. The obstructions cover M1 to M8 and the
-threshold-voltage implant layers over the full height and the core width
-(x = 2.16 to 177.72 um), because M8 carries the block's own grid. M9 is left
-open outside the straps, so that the chip grid can land on them.
+The supply pins are the M9 straps. The obstructions cover M1 to M8 over the
+full height and the core width (x = 2.16 to 177.72 um), because M8 carries
+the block's own grid. M9 is left open outside the straps, so that the chip
+grid can land on them. The implant and well layers carry no obstruction: the
+chip routes on none of them, and which of them the block occupies follows
+from the cells that its placement used (scripts/views.tcl).
 
 1.2 Timing models
 -----------------

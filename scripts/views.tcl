@@ -108,9 +108,15 @@ switch $step {
     # ------------------------------------------------------------------------
     # Abstract
     # ------------------------------------------------------------------------
-    # The abstract tool covers every occupied layer, M9 included. The block's
-    # only M9 shapes are the supply straps, which are its pins, so the M9
-    # cover is dropped to let the chip grid land on them.
+    # The abstract tool covers every occupied layer. Its obstructions keep
+    # the routing and cut layers below M9 only:
+    # - The block's only M9 shapes are the supply straps, which are its pins,
+    #   so the M9 cover is dropped to let the chip grid land on them.
+    # - The implant and well layers are occupied or not by whichever cells a
+    #   placement happens to use (an SLVT implant only where an SLVT cell was
+    #   placed), and the chip routes on none of them. Dropping them makes the
+    #   abstract of two releases with the same outline, pins and grid the
+    #   same file whatever cells each placed.
     set lef_file $views_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
 
@@ -118,23 +124,41 @@ switch $step {
     set lines [split [read $source] "\n"]
     close $source
 
+    set tech [[ord::get_db] getTech]
     set kept {}
+    set kept_layers {}
+    set dropped_layers {}
     set in_obstruction 0
-    set in_top_layer 0
+    set in_dropped_layer 0
     foreach line $lines {
       regexp {^\s*(\S*)\s*(\S*)} $line -> word argument
+      set argument [string trimright $argument ";"]
       if {$word eq "OBS"} {
         set in_obstruction 1
       } elseif {$in_obstruction && $word eq "END"} {
         set in_obstruction 0
-        set in_top_layer 0
+        set in_dropped_layer 0
       } elseif {$in_obstruction && $word eq "LAYER"} {
-        set in_top_layer [expr {$argument eq "M9"}]
+        set layer [$tech findLayer $argument]
+        if {$layer eq "NULL" || $layer eq ""} {
+          error "views: obstruction on layer $argument, which the technology lacks"
+        }
+        set type [$layer getType]
+        set in_dropped_layer [expr {$argument eq "M9" || ($type ne "ROUTING" && $type ne "CUT")}]
+        if {$in_dropped_layer} {
+          lappend dropped_layers $argument
+        } else {
+          lappend kept_layers $argument
+        }
       }
-      if {!$in_top_layer} {
+      if {!$in_dropped_layer} {
         lappend kept $line
       }
     }
+    if {[llength $kept_layers] == 0} {
+      error "views: no routing or cut layer obstruction in $lef_file"
+    }
+    puts "views: obstructions kept on [lsort -unique $kept_layers], dropped on [lsort -unique $dropped_layers]"
     set target [open $lef_file w]
     puts -nonewline $target [join $kept "\n"]
     close $target
