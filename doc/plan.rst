@@ -686,9 +686,9 @@ the earlier RTL and none on the mended one.
 
 A request input register (rtl/cfg_input.sv) holds each word for one edge
 before the parser. Its valid bit samples the port's transfer, which the
-synchronizer outputs gate, and nothing else in the configuration domain
-sees them but the stretchers' one-bit registers. The parser's ready looks
-at its next state, so the register costs one edge of latency and no
+configuration reset's synchronizer output gates, and nothing else in the
+configuration domain sees a synchronizer output but the stretchers' one-bit
+registers. The parser's ready looks at its next state, so the register costs one edge of latency and no
 throughput. The response builder advances on its internal live term, and
 the reset clears it before ``m_axis_tvalid`` can rise again. Each stretch
 counter loads from a one-bit register of its own, with a count one lower,
