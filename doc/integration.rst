@@ -477,9 +477,8 @@ build/views/grade. The figures below are those of release run 25
 ===================================
 
 Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset mend (doc/plan.rst, section
-13). Release 1.3.1 is signed off, and 1.1.1 and 1.2.1 are open on the
-locked bench's items alone (README). For chip integration they change the
-following against 1.1, 1.2 and 1.3.
+13). All three are signed off by release run 29 (README). For chip
+integration they change the following against 1.1, 1.2 and 1.3.
 
 * **Configuration port.** A response leaves one ``cfg_clk`` edge later, at
   most 8 cycles after the request's last word (interface section 4.1). A
@@ -498,9 +497,8 @@ following against 1.1, 1.2 and 1.3.
   and 1.3 did not use, and each port register takes one hold cell on its
   D input.
 * **Views.** The tables above are of the releases before the mend. Release
-  run 28 wrote the views of the mended releases at design commit e3bf5bb
-  (``make views views-compare``, each corner's model in a session of its
-  own). The grade's LEF differs from 1.2.1's only in an obstruction on
-  the SLVT implant layers, since 1.2.1 has no SLVT cell in that run. They
-  are build products of that commit and were not compared with the earlier
-  releases' views.
+  run 29 wrote the views of the mended releases (``make views
+  views-compare``, each corner's model in a session of its own). The three LEF abstracts are the same file (scripts/lef_compare.py),
+  since the obstructions keep the routing and cut layers alone (section
+  1.1). They are build products of that run and were not compared with the
+  earlier releases' views.

@@ -63,6 +63,9 @@ Run  Record                Stage reached       WNS ps   TNS ps    Hold ps  Overf
 28   28_core_reset_rea..   routed, 1.1.1       +22.3    0         +4.0     0         0    8,787
 28   28_core_reset_rea..   routed, 1.2.1       +16.5    0         +6.7     0         0    8,885
 28   28_core_reset_rea..   routed, grade       +19.0    0         +8.3     0         0    9,031
+29   29_corrected_benc..   routed, 1.1.1       +22.3    0         +4.0     0         0    8,787
+29   29_corrected_benc..   routed, 1.2.1       +16.5    0         +6.7     0         0    8,885
+29   29_corrected_benc..   routed, grade       +19.0    0         +8.3     0         0    9,031
 ===  ====================  ==================  =======  ========  =======  ========  ===  ========
 
 The routed row of run 06 is from its recorded sign-off run. After it,
@@ -148,6 +151,9 @@ Run 28, ``make signoff`` from a clean clone of e3bf5bb, in which a core
 reset reaches ``s_axis_tready`` only from a register, ends SIGNOFF OPEN for
 all three on the locked bench's check of that port in a core reset
 (signoff/pending).
+Run 29, ``make signoff`` from a clean clone of 477aed9 with the lock's
+corrected check of that port, repeats run 28's databases and ends SIGNOFF
+PASS for all three.
 
 The target for global placement is a setup WNS at SS of -45 ps or better.
 Runs 02, 04 and 05 meet it, and run 05 is the current flow. Its detailed
@@ -210,6 +216,14 @@ platform CI               landing of 1.0          536 s        --
                                                                each, run 28
 ``make ci``               clean clone of 9a461a9  810 s        through .ci/run with an empty HOME,
                                                                27 steps passing, run 28
+``make signoff``          clean clone of 477aed9  13,140 s     three lanes side by side at 5 threads
+                                                               each, coverage and mutants judged,
+                                                               run 29
+``make ci``               clean clone of 477aed9  918 s        through .ci/run with an empty HOME,
+                                                               27 steps passing, beside ``make
+                                                               views``, run 29
+``make views``            run 29's databases      19 min 40 s  ``make views views-compare`` at 3
+                                                               threads, beside CI
 ``make views``            run 28's databases      19 min 20 s  ``make views views-compare`` at 3
                                                                threads, beside the own checks; the
                                                                1.1.1 comparison, which the LEF

@@ -23,12 +23,11 @@ lanes blue and green, other logic grey, transmit pipe orange.*
 Each release is given in the following table with the design commit that
 its release run built from a clean checkout and the documents commit that
 records the run. Releases 1.1.1, 1.2.1 and 1.3.1 carry the reset mend of
-doc/plan.rst section 13 and, from run 28, the core reset's registered term
-at `s_axis_tready` (plan section 4.2). None of the three is signed off at
-that design commit. Every run is listed in runs/README.rst. Release 1.2 was
-first signed off by run 19's run B (design commit 72363bf, documents
-commit 6144fb5), whose 1.1 stage a clean build did not repeat; run 20
-replaces it.
+doc/plan.rst section 13 and the core reset's registered term at
+`s_axis_tready` (plan section 4.2); their layouts' build inputs are those
+of e3bf5bb. Every run is listed in runs/README.rst. Release 1.2 was first
+signed off by run 19's run B (design commit 72363bf, documents commit
+6144fb5), whose 1.1 stage a clean build did not repeat; run 20 replaces it.
 
 | Release | Design commit | Documents commit | Run | Verdict |
 |---|---|---|---|---|
@@ -37,13 +36,13 @@ replaces it.
 | 1.2 | c392d29 | 573aeb7 | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
 | 1.3 (1,228.8 MHz grade) | 3638f03 | e6da950 | run 25 (runs/25_grade_release.rst) | SIGNOFF OPEN for embarras_lin_1228 on the locked bench's items in signoff/pending, `[frozen]` passing; 1.1 and 1.2 SIGNOFF PASS again in the same run |
 | 1.3.1 (grade, reset mend) | 01143d4 | e979d59 | run 27 (runs/27_hold_cells_release.rst) | SIGNOFF PASS for embarras_lin_1228, every own check passing; `s_axis_tready` still fell with `rst_n` |
-| 1.1.1, 1.2.1 and 1.3.1 (registered ready) | e3bf5bb | 7624046 | run 28 (runs/28_core_reset_ready_release.rst) | SIGNOFF OPEN for embarras_lin, embarras_lin_saturation and embarras_lin_1228 on the locked bench's check of `s_axis_tready` in a core reset (signoff/pending), every own check passing but the grade's LEF comparison with 1.2.1 |
+| 1.1.1, 1.2.1 and 1.3.1 (registered ready) | 477aed9 | DOCS_COMMIT | run 29 (runs/29_corrected_bench_release.rst) | SIGNOFF PASS for embarras_lin, embarras_lin_saturation and embarras_lin_1228, every own check passing |
 
 ## Targets and results
 
 Each target is given in the following table with the figures of the
-releases from release run 28 (design commit e3bf5bb,
-runs/28_core_reset_ready_release.rst), whose limits are the grade's where
+releases from release run 29 (design commit 477aed9,
+runs/29_corrected_bench_release.rst), whose limits are the grade's where
 they differ. The block is flat, so its timing is the flat timing. The
 figures of the releases before are in their run records (1.1 run 16, 1.2
 run 20, 1.3 run 25, 1.1.1 to 1.3.1 at 01143d4 run 27).
@@ -70,57 +69,44 @@ run 20, 1.3 run 25, 1.1.1 to 1.3.1 at 01143d4 run 27).
 The RTL at HEAD carries the reset mend of doc/plan.rst section 13: no
 register of the configuration domain takes a reset pin's asynchronous fall
 as data, so a reset near a `cfg_clk` edge no longer hangs the configuration
-port or runs a partly loaded command. Since e3bf5bb a core reset also
-reaches `s_axis_tready` only from a register, so the port falls after the
-first or second `cfg_clk` edge after `rst_n` falls, and a host that samples
-it through a board path agrees with the block on every word (interface
-section 5.1). Only `cfg_rst_n`, the stream interfaces' own reset, still
-drops the ports at once. tests/reset_skew passes on this RTL and fails on
-the RTL before each change. The interface specification and integration
-notes describe this design.
+port or runs a partly loaded command. A core reset reaches `s_axis_tready`
+only from a register, so the port falls after the first or second
+`cfg_clk` edge after `rst_n` falls, and a host that samples it through a
+board path agrees with the block on every word (interface section 5.1).
+Only `cfg_rst_n`, the stream interfaces' own reset, drops the ports at
+once. tests/reset_skew passes on this RTL and fails on the RTL before each
+change. The interface specification and integration notes describe this
+design.
 
-Release run 28 built the three releases from a clean clone of e3bf5bb
-(runs/28_core_reset_ready_release.rst):
+Release run 29 built the three releases from a clean clone of 477aed9
+(runs/29_corrected_bench_release.rst), and all three are signed off:
 
-* **1.1.1** (embarras_lin): SIGNOFF OPEN, 24 checks passing.
-* **1.2.1** (embarras_lin_saturation): SIGNOFF OPEN, 25 checks passing,
+* **1.1.1** (embarras_lin): SIGNOFF PASS, 28 checks passing.
+* **1.2.1** (embarras_lin_saturation): SIGNOFF PASS, 29 checks passing,
   with `[frozen]` passing against 1.1.1.
-* **1.3.1** (embarras_lin_1228): SIGNOFF OPEN, 25 checks passing, with
+* **1.3.1** (embarras_lin_1228): SIGNOFF PASS, 29 checks passing, with
   `[frozen]` passing against 1.2 and its goals met (hold at FF +8.3 ps).
 
-All three are open on the same items of signoff/pending and on nothing
-else. The locked bench checks at every `cfg_clk` edge that `s_axis_tready`
-is low from the fall of `rst_n` on, which only an asynchronous gate from
-the pin can meet and which the AXI4-Stream handshake rule forbids. With
-the registered term the port is still high at the first edge after the
-fall wherever the parser is ready, so the errors, core_reset and resets
-runs fail on the RTL and on both netlists, with that line as their only
-mismatch. `coverage` and `mutants` need every run to pass and are
-therefore not judged; both last passed on 01143d4 (run 27), whose RTL
-differs in the one term of `stream_enable`. The check needs its owner's
-change. The workload run now passes on every netlist with the lock's new
-mark threshold, and `power` and `ir` take its default seed. Every own check
-passes on all three but the comparison of the grade's LEF with 1.2.1's
-(below). The clock gate check accepts the bench's line named
-above and counts it (tests/README.rst section 1).
+signoff/pending holds no row. Every own check passes on all three: scan
+shift, four-state, clock gate (every bench run passing), floorplan,
+SLVT share, hold buffers (641, 807 and 826), the grade's latency, the reset
+port paths (`rst_n` reaches no output; `cfg_rst_n` at most 292.1 ps) and the
+views, written and checked against the flat block, with the grade's LEF
+equal to 1.2.1's line for line (`make grade-lef-compare`).
 
-Hold at FF is +4.1 ps in 1.1.1, under the 4 to 6 ps that flat timing at a
-chip top can take from a block. The grade's LEF is not 1.2.1's line for line (`make grade-lef-compare`:
-1 difference): it carries an obstruction on the SLVT implant layers that
-1.2.1's lacks, because 1.2.1 has no SLVT cell in run 28 (0.08 % in run 27,
-when the two LEFs were equal). Pins, outline and every other layer agree.
-The views of run 28 were written in
-its clone and checked against the flat block (`make views
-views-compare`); they are not compared with the views of earlier
-releases. No release is signed off at HEAD's design. Release 1.3.1 at
-01143d4 (run 27) was signed off, and it and every earlier release drop
-`s_axis_tready` with `rst_n` at any point of a `cfg_clk` cycle, where a
-host can lose a word. Releases 1.1 and 1.2 (run 20) and the grade 1.3 (run
-25) were signed off before the reset mend as well, and their configuration
-port can also hang, until `cfg_rst_n`, on a core reset that falls within a
-few hundred picoseconds of a `cfg_clk` edge while a command executes, and a
-configuration reset in mid-packet can execute a command whose word loaded
-only in part.
+Still open: hold at FF is +4.1 ps in 1.1.1 (+4.0 ps in shift), under the 4
+to 6 ps that flat timing at a chip top can take from a block. The views of
+run 29 were written in its clone and checked against the flat block (`make
+views views-compare`); they are not compared with the views of earlier
+releases. Run 29 built all three at five threads a lane; builds at other
+thread counts were not run. Release 1.3.1 at 01143d4 (run 27) and every
+earlier release drop `s_axis_tready` with `rst_n` at any point of a
+`cfg_clk` cycle, where a host can lose a word. Releases 1.1 and 1.2 (run
+20) and the grade 1.3 (run 25) were signed off before the reset mend as
+well, and their configuration port can also hang, until `cfg_rst_n`, on a
+core reset that falls within a few hundred picoseconds of a `cfg_clk` edge
+while a command executes, and a configuration reset in mid-packet can
+execute a command whose word loaded only in part.
 
 Release 1.2.1 is placed and routed afresh rather than made as an ECO on
 1.1.1, because the ECO's netlist comparison cannot prove `s_axis_tready`
@@ -130,17 +116,15 @@ held to the ECO's own targets (no 1.1 cell moved, at most 2,800 cells
 added), which 1.2 met in run 20. The ECO's stages stay in
 eco/saturation/eco_layout.mk, outside the build and CI, and run at design
 commit 3638f03. The grade is not claimed as a power drop-in
-(doc/integration.rst section 10). Run 28 built all three at five threads a
-lane; builds at other thread counts were not run. No build input changed
-after e3bf5bb.
+(doc/integration.rst section 10).
 
 Known limitations: the table macro has a typical-only Liberty, so paths
 through the tables and the IR drop (3 mW per table assumed, 3.34 mW in the
 grade) are estimates. Its GDS cell is empty. The kit has no LVS deck, so the
 sign-off traces metal to pins, and the DRC deck runs on 36 of 162 windows.
 The timing models' earliest clock-to-output is their latest one. The
-last sign-off mutation run (run 27, at 01143d4) reported two survivors that cannot change a port
-(tb/README.rst, section 6). The project's clock gate check catches the
+sign-off mutation runs of run 29 reported two survivors that cannot change
+a port (tb/README.rst, section 6). The project's clock gate check catches the
 first (`!freeze` stuck at 1 in a lane's clock gate enable), and the
 argument for the second stands. The sign-off timing does not trace through
 a flip-flop's clear, so `make reset-ports` reports the paths from
@@ -168,16 +152,16 @@ simulation, the reset skew simulation and the own checks on their bad
 inputs, and ends with a line of passed and failed counts, and runs the
 grade's lock and design checks, synthesis, floorplan check and flow through
 global placement with its early sign-off beside the 1.x steps. From a
-clean clone of 9a461a9 through .ci/run with an empty HOME it took 810 s (27
-steps passing), alone on the machine.
+clean clone of 477aed9 through .ci/run with an empty HOME it took 918 s (27
+steps passing), beside `make views` at 3 threads.
 
 `make signoff` builds release 1.1.1 from the RTL to the GDS, release 1.2.1
 beside it (`make saturation-final`: the patches of eco/saturation/ applied
 to a copy under build/eco/saturation/, then release 1.1's flow, build
 variant `saturation`), and the 1,228.8 MHz grade (`make grade`, build
 variant `grade`), the three side by side, and runs the sign-off of each
-with the own checks (tests/README.rst). Run 28 ran it as `make signoff
-NUM_CORES=5 GRADE_CORES=5` in 11,738 s.
+with the own checks (tests/README.rst). Run 29 ran it as `make signoff
+NUM_CORES=5 GRADE_CORES=5` in 13,140 s.
 `make views` writes the hand-off views of all three into build/views,
 with the grade's LEF compared with 1.2.1's, and `make views-compare` checks
 them against the flat block (doc/integration.rst).
