@@ -36,7 +36,7 @@ signed off by run 19's run B (design commit 72363bf, documents commit
 | 1.2 | c392d29 | 573aeb7 | run 20 (runs/20_deterministic_release.rst), two clean clones with the same result | SIGNOFF PASS for embarras_lin and embarras_lin_saturation, every own check passing |
 | 1.3 (1,228.8 MHz grade) | 3638f03 | e6da950 | run 25 (runs/25_grade_release.rst) | SIGNOFF OPEN for embarras_lin_1228 on the locked bench's items in signoff/pending, `[frozen]` passing; 1.1 and 1.2 SIGNOFF PASS again in the same run |
 | 1.3.1 (grade, reset mend) | 01143d4 | e979d59 | run 27 (runs/27_hold_cells_release.rst) | SIGNOFF PASS for embarras_lin_1228, every own check passing; `s_axis_tready` still fell with `rst_n` |
-| 1.1.1, 1.2.1 and 1.3.1 (registered ready) | 477aed9 | DOCS_COMMIT | run 29 (runs/29_corrected_bench_release.rst) | SIGNOFF PASS for embarras_lin, embarras_lin_saturation and embarras_lin_1228, every own check passing |
+| 1.1.1, 1.2.1 and 1.3.1 (registered ready) | 477aed9 | 26b31fa | run 29 (runs/29_corrected_bench_release.rst) | SIGNOFF PASS for embarras_lin, embarras_lin_saturation and embarras_lin_1228, every own check passing |
 
 ## Targets and results
 
