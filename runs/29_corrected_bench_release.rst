@@ -42,7 +42,8 @@ dc7335e  The clock gate check fails on every ``BENCH FAIL``; its exception
          synchronizer output gates the request input register.
 =======  ===================================================================
 
-Before the run, on the RTL of 477aed9 in the working checkout:
+Before the run, in the working checkout with the lock's files copied in
+(the RTL is e3bf5bb's):
 
 * ``signoff run signoff/embarras_lin.toml --only design,bench`` passed
   design and every bench run, and failed only on the then still present
@@ -56,8 +57,9 @@ Before the run, on the RTL of 477aed9 in the working checkout:
   runs at seed 1, each first at a core reset (``s_axis_tready changed at
   11666.783 ns, after the fall of rst_n at 11669.650 ns and before a cfg_clk
   edge`` in resets).
-* The abstract step of scripts/views.tcl ran on a 1.1.1 final database of
-  the working build folder (built 2026-12-25) and on a copy of it in which
+* The abstract step of scripts/views.tcl ran on a 1.1.1 final database left
+  in the working build folder, built on 2026-12-25 from the RTL before
+  e3bf5bb, and on a copy of it in which
   three ``INVx1_ASAP7_75t_R`` cells were swapped to ``INVx1_ASAP7_75t_SL``.
   With the script of d9d9893 the two LEFs differ in one place, the SLVTN and
   SLVTP obstruction (``lef_compare: FAIL 1 differences``); with 3ba537d they
