@@ -88,10 +88,12 @@ grade-reset-ports`` then ran in the clone on the same databases.
 4. Results
 ==========
 
-The three final databases have run 28's MD5 sums (1.1.1 eae03bc0…, 1.2.1
-089af291…, grade 8afa5695…), and ``--record`` wrote runs/signoff.csv
-unchanged. The figures are therefore run 28's and are given in the
-following table (sign-off reports, own checks' logs).
+Every sign-off figure equals run 28's: ``--record`` wrote runs/signoff.csv
+unchanged, and the picture of 1.1.1 is run 28's byte for byte. Run 28's
+database MD5 sums were not recorded, so the databases were not compared by
+sum; run 29's are 1.1.1 eae03bc0…, 1.2.1 089af291… and grade 8afa5695…. The
+figures are given in the following table (sign-off reports, own checks'
+logs).
 
 ==================================  ===============  ===============  ===============
 Figure                              1.1.1            1.2.1            1.3.1
