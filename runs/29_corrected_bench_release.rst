@@ -2,9 +2,9 @@
 .. 29_corrected_bench_release.rst : release run with the corrected bench
 .. ===========================================================================
 
-==================================================================
+===================================================================
 Run 29: release run of 1.1.1, 1.2.1 and 1.3.1, SIGNOFF PASS for all
-==================================================================
+===================================================================
 
 1. Cause
 ========
